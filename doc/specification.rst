@@ -288,7 +288,10 @@ The ATB pins sit on the east edge, and the AHB-Lite, clock, reset and scan pins 
 Token buses run east from the FIFOs to the packer on M4 and M6.
 
 Signal routing uses M1 to M7.
-The power grid has M1 rails and a mesh on M8 and M9, with stacked vias to the rails and to the SRAMs' M4 pins, and at least one VDD and one VSS strap over every macro with vias into all of its stripes.
+The power grid uses only M8 and M9 above the cell rails.
+Straps of 0.8 um run north-south on M9 at a 2.7 um pitch for each net, and via stacks join them to the M1 rails (with an M2 copy) and to every M4 supply stripe of each SRAM, so every macro has at least one VDD and one VSS strap over it.
+M8 carries only the stacks' landing pads, because horizontal M8 straps run parallel to the rails and can't feed them.
+The drop is set by the rail length between stacks, so the strap pitch was chosen from the flow's estimate: 2.4% at 5.4 um, 1.7% at 3.6 um and 1.4% at 2.7 um (run r05).
 The macro's Liberty gives about 4.7 mW at 850 MHz (1.345 pJ per edge on each clock pin), more than the 1.5 mW that the specification assumes, and the grid is sized for the Liberty figure.
 Static IR drop must stay within 2% per rail.
 

@@ -6,27 +6,23 @@ add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
-# Cell rails on M1 and M2, straps on M7 and the mesh on M8 and M9
-# pdngen connects the rails through the next layer up, so M7 straps cross them before
-# the mesh. At a 2.16 um pitch each net has three straps over every 8.36 um SRAM, and
-# the rail runs stay short in the packer, which drew the worst drop at 4.32 um. The
-# M2 copy of each rail feeds row ends whose nearest strap falls in a macro halo.
+# Cell rails on M1 and M2, straps on M9
+# Signals own M1 to M7, so the rails are fed straight from M9 by via stacks. The drop is
+# set by the rail run between stacks: with the flow's power estimate it was 2.4% at a
+# 5.4 um strap pitch, 1.7% at 3.6 and 1.4% at 2.7. M8 holds only the stacks' landing
+# pads, because pdngen leaves the rails between horizontal M8 straps unconnected (PDN-0179).
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.536} -pitch {2.16} -offset {1.0}
-add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {3.8} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {3.8} -pitch {10.8} -offset {2.0}
+add_pdn_stripe -grid {core} -layer {M9} -width {0.8} -spacing {0.55} -pitch {2.7} -offset {2.0}
 
 # Stack vias from the straps to the rails
-# Two via columns per stack keep most M3 to M6 tracks under a strap free for signals.
+# Two via columns per stack leave most M3 to M8 tracks under a strap free for signals.
+# The 0.114 um cut pitch keeps the V8 arrays at the deck's spacing.
 add_pdn_connect -grid {core} -layers {M1 M2}
-add_pdn_connect -grid {core} -layers {M2 M7} -max_columns 2
-# The cut pitches keep the V7 and V8 arrays at the deck's spacing, which pdngen's defaults break.
-add_pdn_connect -grid {core} -layers {M7 M8} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid {core} -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
-# Vias from the M7 straps into every M4 stripe of each SRAM
+# Vias from the M9 straps into every M4 stripe of each SRAM
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells {fakeregfile_128x64} \
   -halo {0 0 0 0} -grid_over_boundary
-add_pdn_connect -grid {sram} -layers {M4 M7}
+add_pdn_connect -grid {sram} -layers {M4 M9} -cut_pitch {0.114 0.114}

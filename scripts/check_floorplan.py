@@ -207,7 +207,7 @@ def check_settings(block, values):
             for box in wire.getWires():
                 if not box.isVia() and max(box.getDX(), box.getDY()) > 2 * block.getDbUnitsPerMicron():
                     supply.add(box.getTechLayer().getName())
-    check("supply layers", {"M8", "M9"} <= supply and not supply - {"M1", "M2", "M7", "M8", "M9"},
+    check("supply layers", "M9" in supply and not supply - {"M1", "M2", "M8", "M9"},
           f"supply straps on {' '.join(sorted(supply))}")
 
 
