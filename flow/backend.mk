@@ -10,6 +10,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Global route
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/route_layers.tcl
+# Skip the repair at global route
+# Its incremental reroutes took 17 of the stage's 30 minutes for 22 ps of setup. The
+# remaining setup and hold misses are repaired on the routed database by ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_layer_rc.tcl
