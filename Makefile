@@ -11,6 +11,7 @@ all: place
 include mk/flow.mk
 include mk/checks.mk
 include mk/backend.mk
+include mk/signoff.mk
 
 # Reference model self-test
 model-test:
