@@ -20,3 +20,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_layer_rc.tcl
 
 # Typical corner, read only for the clock slew figures
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Timing ECO on the routed database
+# The repair reads global-route estimates, which read setup 20 to 45 ps worse than
+# extraction, so it needs no setup margin of its own.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 10

@@ -11,7 +11,7 @@ BACKEND_ORFS = $(ORFS) $(if $(BACKEND_CONFIG),DESIGN_CONFIG=$(abspath $(BACKEND_
 BACKEND_CORNERS = slow typical fast
 BACKEND_TIMING = $(BACKEND_ROOT)/flow/route_timing.tcl
 
-.PHONY: cts grt route final cts-report grt-report route-report final-report
+.PHONY: cts grt route eco final cts-report grt-report route-report eco-report final-report
 
 # Clock tree and repair from the placed database
 cts: $(FLOW_RESULTS)/3_place.odb
@@ -26,9 +26,16 @@ grt: $(FLOW_RESULTS)/4_cts.odb
 	$(MAKE) -f $(BACKEND_ROOT)/mk/backend.mk grt-report
 
 # Detailed route and filler cells
+# The router runs on a thread count of its own, pinned so that its result repeats.
+ROUTE_CORES = 10
 route: $(FLOW_RESULTS)/5_1_grt.odb
-	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) -f $(BACKEND_ROOT)/mk/backend.mk route-report
+
+# Timing ECO on the routed and filled database, which rewrites 5_route.odb
+eco: $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) -f $(BACKEND_ROOT)/mk/backend.mk eco-report
 
 # Final database, extraction and GDS
 final: $(FLOW_RESULTS)/5_route.odb
@@ -62,6 +69,9 @@ grt-report:
 	$(call backend_report,5_1_grt,global_routing)
 
 route-report:
+	$(call backend_report,5_route,spef)
+
+eco-report:
 	$(call backend_report,5_route,spef)
 
 final-report:

@@ -1,0 +1,135 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(FLOW_SDC_FILE)]
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires and report the slack before repair
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
+write_spef $spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Record every instance and the pins of every net
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+# Route globally for the repair's wire estimates
+# Global-route estimates read setup about 40 ps worse than extraction here, so the
+# repair margins are small.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
+
+# Repair setup, then hold
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Legalize only new and resized cells
+# Locking the others keeps their wires valid, so only the nets around the changes are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 30
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+optimize_mirroring
+utl::info FLW 960 "eco_timing: placement violations [check_placement -verbose]"
+
+# Count the changes
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    incr added
+  } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[lindex $before($name) 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+utl::info FLW 961 "eco_timing: $added instances added, $resized resized, $moved moved"
+
+# Remove the wires of every net whose pins changed or moved
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {[lindex $before($inst_name) 0] ne [[$inst getMaster] getName] || [lindex $before($inst_name) 1] ne [$inst getLocation]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+utl::info FLW 962 "eco_timing: $unrouted nets to route again"
+
+# Route the changed nets
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 963 "eco_timing: the design has unrouted nets"
+}
+
+# Fill and connect the supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+utl::info FLW 964 "eco_timing: placement violations [check_placement -verbose]"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
