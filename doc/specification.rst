@@ -326,3 +326,9 @@ The Python reference model, decoder and cycle model in ``model/`` come first.
 The self-checking SystemVerilog testbench in ``tb/`` is written from this specification and the interface description, not from the RTL.
 Its workload run (six predictable streams, ATB always ready) prints ``FIGURE headers_per_kcycle`` and ``FIGURE latency_cycles`` and gives the activity for power.
 The other runs cover the cases in the design review table (Design review).
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen at commit ``c5aa8fd``.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit message must give that reason.

@@ -49,3 +49,13 @@ A record of each run that decided something is beside this table.
      - not run
      - 107,809
      - 15,033
+   * - r05
+     - ``c5aa8fd``
+     - global route; detailed route not converged in the session
+     - +20.1 after the tree, -70.1 at global route (global-route parasitics)
+     - 0 after the tree
+     - +0.6 SS, -5.7 FF at global route
+     - 0
+     - 43,558, 8,704 and about 8,200 router markers after the first three passes
+     - 108,670
+     - 15,155

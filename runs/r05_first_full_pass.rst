@@ -1,0 +1,141 @@
+Run r05: first full pass to GDS and sign-off
+============================================
+
+RTL of commit ``c5aa8fd`` (the frozen RTL), the flow of this commit, from synthesis to GDS with ``make synth floorplan place cts grt route final`` (8 threads, 10 for the detailed router), then ``signoff run signoff/trace_compressor.toml`` whole in the modes ``func`` and ``shift`` and the final checks (``make signoff-only``).
+
+Power grid
+----------
+
+The grid of run r04 had M7 straps at 2.16 um beside the M8/M9 mesh, against the specification's power on M8 and M9, and its via stacks to the rails sat every 1.08 um along each row.
+It was replaced by M9 straps with stacks straight to the M1 and M2 rails.
+pdngen can't feed the rails from horizontal M8 straps, which run parallel to them (``[ERROR PDN-0179] Unable to repair all channels``), so M8 carries only the stacks' landing pads.
+The strap pitch was chosen from the flow's drop estimate (``analyze_power_grid`` at SS on the placed database of ``ae2300c``, 61.8 mW with the SRAM clocks toggling every edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M9 straps
+     - Worst VDD drop
+   * - 1.6 um at 10.8 um pitch
+     - 4.58%
+   * - 1.6 um at 5.4 um pitch
+     - 2.39%
+   * - 0.8 um at 3.6 um pitch
+     - 1.67%
+   * - 0.8 um at 2.7 um pitch (chosen)
+     - 1.37%
+   * - r04 grid (M7 at 2.16 um, M8/M9 mesh)
+     - 1.15%
+
+The drop follows the rail length between stacks, so the pitch, not the strap width, sets it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Runtime
+     - Setup WNS at SS
+     - Hold WNS at SS and FF
+     - Cells
+     - Other
+   * - synthesis
+     - 5.5 min
+     -
+     -
+     - 98,343, 15,723 flops
+     - SLVT 0%, LVT 27.6%
+   * - placement (ideal clocks, placement parasitics)
+     - 12.7 min
+     - +40.3 ps
+     - -11.2 ps (repaired after the tree)
+     - 97,194
+     - die 276.48 x 140.40 um, core 272.16 x 136.08 um at 52.0%
+   * - clock tree and repair (placement parasitics)
+     - 6.7 min
+     - +20.1 ps
+     - +16.6 and +4.0 ps
+     - 108,670
+     - 3,217 tree cells, 8,213 hold buffers, 15,155 um2
+   * - global route (global-route parasitics, no repair)
+     - 9 min
+     - -70.1 ps
+     - +0.6 and -5.7 ps
+     - 108,670
+     - overflow 0, M2 40.6%, M3 42.3%, M7 1.6%
+
+The clock tree has 119.6 ps of skew over 13,755 ``clk`` registers at SS with global-route parasitics, a worst clock-pin slew of 52.2 ps at SS and 38.0 ps at TT, and the port registers within 29.9 ps (taps), 11.2 ps (ATB) and 43.6 ps (AHB, 5% of the 4 ns period is 200 ps) of the mean.
+The SRAM clock pins are 61.2 ps after the register mean at SS, which is why most of the 8,213 hold buffers sit on SRAM inputs.
+
+The worst setup path at global route runs from ``g_stream[6].u_capture.s2_index[0]`` through a fanout-50 buffer into the predictor's stride and confidence logic and ends at ``s3_delta[15]``.
+Its last gate (``AO32x1``) drives 13.1 fF of wire with a 207 ps slew, because the flop was placed far from its cone, and the launch clock is 46 ps later than the capture clock.
+Skipping the repair at global route saved about 17 minutes and left this 70 ps to the ECO on the routed database (``make eco``).
+
+Logic checks on the placed database
+-----------------------------------
+
+Before routing, the logic checks were run on ``3_place.odb`` of this run through a copy of the configuration whose ``files.odb`` names that database (``signoff run ... --only``, each with its own ``--out``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - ``size``
+     - PASS, 89,576 logic cells against 150,000 (98,343 with buffers and ties)
+     - 45 s
+   * - ``structure``
+     - PASS, 7 of 7, with the four ``[[allow]]`` entries
+     - 82 s
+   * - ``crossings``
+     - PASS, 10 of 10, 1,923 crossings all listed
+     - 82 s
+   * - ``equiv``
+     - PASS, 6 of 6
+     - about 14 min with ``rtl``
+   * - ``rtl``
+     - FAIL, 4 of 6
+     - about 14 min
+   * - ``gatesim``
+     - PASS, 24 of 24
+     - 247 s
+
+The ``rtl`` check reported::
+
+    fail registers: 2345 of 16034 registers' next states differ from the RTL: g_stream[0].u_predictor.result_confidence, ...
+    fail macros: 40 of 2628 macro inputs differ from the RTL: g_stream[7].u_predictor.u_sram_lo.u_macro/waddr_in[5], ...
+
+Every root in its ``points.txt`` is a register that synthesis merged or renamed.
+The context index adds nothing to bits 6 and 5, so ``s2_index[6:5]`` and ``s3_index[6:5]`` equal ``s2_id[6:5]`` and ``s3_id[6:5]`` and only the ID flops remain, which is why the failing SRAM inputs are exactly ``waddr_in[5]`` and ``waddr_in[6]`` of the 16 predictor SRAMs.
+``written_id`` and ``written_index`` were merged with ``encode_id`` and ``encode_index``, and the unpacked ``u_selector.order_nibbles`` came out of synthesis under names that belong to other bits of the RTL.
+The other failing registers (``result_confidence``, ``context_valid``, ``s3_delta``, FIFO data) are fed by those.
+``equiv`` proves the placed netlist equal to the synthesized one and ``gatesim`` passes on both, so the failure is in pairing registers, not in the logic.
+The fix needs synthesis to keep the register names or the RTL to drop the duplicate registers; it is open (signoff/pending).
+
+Detailed route
+--------------
+
+The detailed router ran on 10 threads from ``5_1_grt.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Router markers after it
+     - Memory
+   * - 0
+     - 39.5 min
+     - 43,558
+     - 36.9 GB peak
+   * - 1
+     - 63 min
+     - 8,704
+     - 39.1 GB peak
+   * - 2
+     - about 60 min
+     - about 8,200 at half way
+     - 38.8 GB

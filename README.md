@@ -8,22 +8,24 @@ It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for
 ![Placed layout](runs/placed.png)
 
 The block is **not signed off**.
-The placement figures are from RTL `ae2300c`; the two later RTL changes (`c5aa8fd`) touch only the periodic sync counter and a configuration copy, and the design has not been placed again since.
-This checkout carries the RTL, the testbench, the constraints, the flow through placement and the clock tree and routing stages, which have reached global route (run r04); detailed routing, the GDS, the whole sign-off run and the ECO are still to come.
+The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
+Run r05 took that RTL through synthesis, placement, the clock tree and global route with the power grid on M9; its detailed route had not converged when this checkout was written, so there is no routed database, GDS or whole sign-off run yet (runs/r05_first_full_pass.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 850 MHz, SS 0.63 V 100 C, 5% OCV | worst setup slack +44.5 ps at SS after placement (ideal clocks, placement parasitics) | run r02, `ae2300c` |
-| Throughput | at least 6,000 headers per 1,000 cycles | 6,000 (`FIGURE headers_per_kcycle`) | bench `test=workload`, `ae2300c` |
-| Latency tap to ATB | at most 12 cycles at full rate | 11 (`FIGURE latency_cycles`) | bench `test=workload`, `ae2300c` |
+| Core clock | 850 MHz, SS 0.63 V 100 C, 5% OCV | worst setup slack +20.1 ps after the clock tree (placement parasitics), -70.1 ps at global route (global-route parasitics, before the ECO) | run r05, `c5aa8fd` |
+| Hold at SS and FF | no violation | +0.6 ps at SS, -5.7 ps at FF at global route (not extracted) | run r05 |
+| Throughput | at least 6,000 headers per 1,000 cycles | 6,000 (`FIGURE headers_per_kcycle`) | bench `test=workload`, run r03 |
+| Latency tap to ATB | at most 12 cycles at full rate | 11 (`FIGURE latency_cycles`) | bench `test=workload`, run r03 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% and 100%; 27 of 30 and 19 of 20 | run r03, `631dead` |
-| Cells | about 50,000 (ceiling 100,000) | 97,226 placed (98,626 after synthesis): the planned size is corrected, see run r02 | run r02, `ae2300c` |
-| SLVT share | at most 25% (plan under 15%) | 0% (LVT 22.9%) | run r02, `ae2300c` |
-| Outline | 2:1 at 52% starting utilization | 276.48 x 140.40 um die, 51.6% at the floorplan | run r02, `ae2300c` |
-| Static IR drop | 2% per rail | not run yet | |
-| Hold at SS and FF | no violation | +14.6 ps at SS, +8.5 ps at FF at global route (not extracted) | run r04 |
+| Bench on netlists | every run passes | 24 of 24 (`gatesim` on the placed netlist) | run r05 |
+| Cells | about 50,000 (ceiling 100,000) | 98,343 after synthesis, 108,670 after the clock tree (3,217 tree cells, 8,213 hold buffers): the planned size is corrected, see run r02 | run r05 |
+| SLVT share | at most 25% (plan under 15%) | 0% (LVT 22.7%) after placement | run r05 |
+| Outline | 2:1 at 52% starting utilization | core 272.16 x 136.08 um (2.000) at 52.0%; die 276.48 x 140.40 um (1.969), outside the final check's 2% tolerance | run r05 |
+| Layers | signal M1 to M7, power M8 and M9 | signals on M2 to M7; M9 straps, M8 only via pads, cell rails on M1 and M2 | run r05 |
+| Static IR drop | 2% per rail | 1.37% VDD estimated by the flow with this grid on the placed database of `ae2300c` (sign-off `ir` not run) | run r05 |
 | 880 MHz by ECO | all limits at 1136.36 ps | not started | |
 
 ## Using it
@@ -35,7 +37,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, `signoff run signoff/trace_compressor.toml --only lock,design,bench,mutants`, the four-state check on the RTL, synthesis, floorplan and global placement with the flow's own checks, `signoff run --early` on the placed database, and the floorplan and scan check.
+It runs the reference model's self-test, `signoff run signoff/trace_compressor.toml --only lock,design,bench,coverage,mutants`, the four-state check on the RTL, synthesis, floorplan and global placement with the flow's own checks, `signoff run --early` on the placed database, and the floorplan and scan check.
 It ends with a line `N passed, N failed`.
 
 Other targets:
@@ -44,8 +46,13 @@ Other targets:
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow stages, each from the previous stage's saved database in `build/flow` |
 | `make cts`, `make grt`, `make route`, `make final` | the later stages, with the settings of `flow/backend.mk` |
+| `make eco` | timing repair on the routed database (`flow/eco_timing.tcl`), which rewrites `5_route.odb`; not run yet |
+| `make signoff` | every stage from synthesis to GDS, then `signoff-only` |
+| `make signoff-only` | the whole `signoff run` and `final-checks` on the results as they stand; SIGNOFF OPEN passes while each miss is in `signoff/pending` |
+| `make final-checks` | the final layout check, the four-state check on the final netlist and the scan shift on the final database, each with its bad case |
+| `make handoff` | GDS, netlist, SPEF, SDC, abstract LEF and a Liberty model per corner in `build/handoff` |
 | `make four-state`, `make four-state-synth` | the four-state Icarus check on the RTL or the synthesized netlist |
-| `make scan-shift` | the scan shift through all 16 chains of the placed netlist |
+| `make scan-shift` | the scan shift through all 16 chains of the latest placed or routed database |
 | `make model-test` | the reference model, decoder and cycle model self-test |
 
 `build/` holds every result and is never committed.
@@ -66,5 +73,7 @@ Other targets:
 
 ## Own checks
 
-The project's own scripts cover what the sign-off command does not: the scan shift through every chain (`scripts/scan_shift_check.py`), the four-state simulation in which no control output is unknown after reset (`scripts/four_state_check.py`), and the floorplan and scan targets (`scripts/check_floorplan.py`).
+The project's own scripts cover what the sign-off command does not: the scan shift through every chain (`scripts/scan_shift_check.py`), the four-state simulation in which no control output is unknown after reset (`scripts/four_state_check.py`), the floorplan and scan targets (`scripts/check_floorplan.py`), and the SLVT share, utilization, outline and routing and supply layers of the final database (`scripts/check_final.py`).
 Each has been seen to fail on a bad input kept in `tests/cases/`.
+The SDC sets no clock slew limit, so there is no own clock slew check; sign-off's `clocks` check reads the clock-pin slew.
+A miss of an own check stands in `signoff/pending` under a key without a colon.
