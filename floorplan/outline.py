@@ -9,7 +9,9 @@ from openroad import Design, Tech
 
 UTILIZATION = 0.52
 ASPECT = 2.0
-MARGIN = 2.16
+# The east and west margins are twice the north and south ones, so the die is 2:1 as well
+MARGIN_X = 4.32
+MARGIN_Y = 2.16
 # The core's height is whole rows that also fall on the M4 track pitch, so macros can sit
 # flush on tracks, and twice that is a whole number of sites and M5 tracks.
 HEIGHT_GRID = 2.16
@@ -65,8 +67,8 @@ def main():
     print(f"outline: core {width:.3f} x {height:.3f} um, utilization {100 * utilization:.1f}%")
 
     # Write the make arguments and a record for the checks
-    die = (0.0, 0.0, width + 2 * MARGIN, height + 2 * MARGIN)
-    core = (MARGIN, MARGIN, MARGIN + width, MARGIN + height)
+    die = (0.0, 0.0, width + 2 * MARGIN_X, height + 2 * MARGIN_Y)
+    core = (MARGIN_X, MARGIN_Y, MARGIN_X + width, MARGIN_Y + height)
     with open(os.path.join(results, "2_0_outline.txt"), "w") as out:
         out.write("DIE_AREA %s\n" % " ".join(f"{value:.3f}" for value in die))
         out.write("CORE_AREA %s\n" % " ".join(f"{value:.3f}" for value in core))

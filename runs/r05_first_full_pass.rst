@@ -139,3 +139,10 @@ The detailed router ran on 10 threads from ``5_1_grt.odb``:
      - about 60 min
      - about 8,200 at half way
      - 38.8 GB
+
+Outline
+-------
+
+The floorplan script put equal 2.16 um margins round the 2:1 core, so the die of this run is 276.48 x 140.40 um (1.969:1), and the floorplan check read only the core.
+The east and west margins are now 4.32 um, which gives a die of 280.80 x 140.40 um (2.000:1) for the same core, and the check reads the die too.
+It fails on this run's floorplan (``FAIL outline: ... die 276.48 x 140.40 um, aspect 1.969``) and passes on a floorplan made by the corrected script from this run's netlist.

@@ -66,8 +66,11 @@ def check_floorplan(block):
     core = block.getCoreArea()
     width = um(block, core.dx())
     height = um(block, core.dy())
-    check("outline", abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
-          f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
+    die = block.getDieArea()
+    die_width = um(block, die.dx())
+    die_height = um(block, die.dy())
+    check("outline", abs(width / height - ASPECT) <= ASPECT_TOLERANCE and abs(die_width / die_height - ASPECT) <= ASPECT_TOLERANCE,
+          f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}; die {die_width:.2f} x {die_height:.2f} um, aspect {die_width / die_height:.3f}")
 
     # Utilization of cells and macros, scan flops as placed
     area = 0.0

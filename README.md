@@ -23,7 +23,7 @@ Run r05 took that RTL through synthesis, placement, the clock tree and global ro
 | Bench on netlists | every run passes | 24 of 24 (`gatesim` on the placed netlist) | run r05 |
 | Cells | about 50,000 (ceiling 100,000) | 98,343 after synthesis, 108,670 after the clock tree (3,217 tree cells, 8,213 hold buffers): the planned size is corrected, see run r02 | run r05 |
 | SLVT share | at most 25% (plan under 15%) | 0% (LVT 22.7%) after placement | run r05 |
-| Outline | 2:1 at 52% starting utilization | core 272.16 x 136.08 um (2.000) at 52.0%; die 276.48 x 140.40 um (1.969), outside the final check's 2% tolerance | run r05 |
+| Outline | 2:1 at 52% starting utilization | core 272.16 x 136.08 um (2.000) at 52.0%; die 276.48 x 140.40 um (1.969) in run r05, 280.80 x 140.40 um (2.000) from the corrected floorplan script, not yet placed | run r05, floorplan check |
 | Layers | signal M1 to M7, power M8 and M9 | signals on M2 to M7; M9 straps, M8 only via pads, cell rails on M1 and M2 | run r05 |
 | Static IR drop | 2% per rail | 1.37% VDD estimated by the flow with this grid on the placed database of `ae2300c` (sign-off `ir` not run) | run r05 |
 | 880 MHz by ECO | all limits at 1136.36 ps | not started | |
