@@ -118,7 +118,7 @@ The fix needs synthesis to keep the register names or the RTL to drop the duplic
 Detailed route
 --------------
 
-The detailed router ran on 10 threads from ``5_1_grt.odb``:
+The detailed router ran on 10 threads from ``5_1_grt.odb`` (ORFS defaults, up to 64 passes):
 
 .. list-table::
    :header-rows: 1
@@ -126,19 +126,35 @@ The detailed router ran on 10 threads from ``5_1_grt.odb``:
    * - Pass
      - Time
      - Router markers after it
-     - Memory
    * - 0
      - 39.5 min
      - 43,558
-     - 36.9 GB peak
    * - 1
      - 63 min
      - 8,704
-     - 39.1 GB peak
    * - 2
-     - about 60 min
-     - about 8,200 at half way
-     - 38.8 GB
+     - 64 min
+     - 7,813
+   * - 3
+     - 38 min
+     - 250
+   * - 4
+     - 5.4 min
+     - 19
+   * - 5 to 7
+     - 1.2 to 1.6 min each
+     - 7, 5, 5
+
+Memory peaked at 39.3 GB, which leaves no room beside the router on this machine.
+The grid change did not make the first pass faster than in run r04 (39.5 against 45 min on 8 threads, 43,558 against 38,473 markers): the time goes to about 108,000 cells at a local density of 55% (median of 10 um tiles) to 69%.
+The markers left after pass 5 are all M3 spacing between signal wires and the M3 pads of the VSS via stacks, for example::
+
+    violation type: Metal Spacing
+        srcs: net:net16670 net:VSS
+        bbox = (131.0040, 56.1290) - (131.0220, 56.1430) on Layer M3
+
+The passes after the seventh were still running on those five markers, at about 1.3 minutes each, when this record was written, so there is no routed database, GDS or sign-off run of r05.
+Three fixes follow for the next run: via stacks whose M3 pads leave room for a wire beside them, fewer hold buffers (the SRAM clock pins are 61 ps after the register mean, so most of the 8,213 sit on SRAM inputs), and a pass limit once the markers stop falling.
 
 Outline
 -------

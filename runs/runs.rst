@@ -51,11 +51,11 @@ A record of each run that decided something is beside this table.
      - 15,033
    * - r05
      - ``c5aa8fd``
-     - global route; detailed route not converged in the session
+     - detailed route, pass 7 of 64, not finished in the session
      - +20.1 after the tree, -70.1 at global route (global-route parasitics)
      - 0 after the tree
      - +0.6 SS, -5.7 FF at global route
      - 0
-     - 43,558, 8,704 and about 8,200 router markers after the first three passes
+     - 43,558 router markers after pass 0, 250 after pass 3, 5 after pass 7
      - 108,670
      - 15,155

@@ -9,7 +9,7 @@ It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for
 
 The block is **not signed off**.
 The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
-Run r05 took that RTL through synthesis, placement, the clock tree and global route with the power grid on M9; its detailed route had not converged when this checkout was written, so there is no routed database, GDS or whole sign-off run yet (runs/r05_first_full_pass.rst).
+Run r05 took that RTL through synthesis, placement, the clock tree and global route with the power grid on M9. Its detailed route came down from 43,558 router markers to 5 in seven passes (about 3.7 hours) and had not ended when this checkout was written, so there is no routed database, GDS or whole sign-off run yet (runs/r05_first_full_pass.rst).
 
 ## Targets and results
 
