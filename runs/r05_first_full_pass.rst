@@ -1,7 +1,8 @@
 Run r05: first full pass to GDS and sign-off
 ============================================
 
-RTL of commit ``c5aa8fd`` (the frozen RTL), the flow of this commit, from synthesis to GDS with ``make synth floorplan place cts grt route final`` (8 threads, 10 for the detailed router), then ``signoff run signoff/trace_compressor.toml`` whole in the modes ``func`` and ``shift`` and the final checks (``make signoff-only``).
+RTL of commit ``c5aa8fd`` (the frozen RTL) and the flow of commit ``5327a25``, from synthesis to GDS with ``make synth floorplan place cts grt route final`` (8 threads, 10 for the detailed router).
+The sign-off command was then run on the routed database in groups (``--only``), not as one whole run, and the final checks were run (``make final-checks``).
 
 Power grid
 ----------
@@ -144,6 +145,9 @@ The detailed router ran on 10 threads from ``5_1_grt.odb`` (ORFS defaults, up to
    * - 5 to 7
      - 1.2 to 1.6 min each
      - 7, 5, 5
+   * - 8
+     - a few minutes
+     - 0
 
 Memory peaked at 39.3 GB, which leaves no room beside the router on this machine.
 The grid change did not make the first pass faster than in run r04 (39.5 against 45 min on 8 threads, 43,558 against 38,473 markers): the time goes to about 108,000 cells at a local density of 55% (median of 10 um tiles) to 69%.
@@ -153,8 +157,54 @@ The markers left after pass 5 are all M3 spacing between signal wires and the M3
         srcs: net:net16670 net:VSS
         bbox = (131.0040, 56.1290) - (131.0220, 56.1430) on Layer M3
 
-The passes after the seventh were still running on those five markers, at about 1.3 minutes each, when this record was written, so there is no routed database, GDS or sign-off run of r05.
-Three fixes follow for the next run: via stacks whose M3 pads leave room for a wire beside them, fewer hold buffers (the SRAM clock pins are 61 ps after the register mean, so most of the 8,213 sit on SRAM inputs), and a pass limit once the markers stop falling.
+The router ended at pass 8 with no marker, after 3 hours 53 minutes (peak 40.3 GB).
+The M3 markers show where the next run can save time: via stacks whose M3 pads leave room for a wire beside them, fewer hold buffers (the SRAM clock pins are 61 ps after the register mean, so most of the 8,213 sit on SRAM inputs), and fewer cells overall.
+
+Routed database
+---------------
+
+``6_final.odb`` and ``6_final.gds`` (178 MB) were written by ``make final``.
+The flow's own final report gives setup -35.8 ps (TNS -165.8 ps) at SS, hold -1.8 ps at SS and -10.0 ps at FF, 119.4 ps of ``clk`` skew at SS, a worst clock-pin slew of 36.3 ps at TT, and 1.35% VDD drop from its own grid analysis.
+The picture ``runs/routed.png`` was drawn by ``flow/final_image.tcl`` from ``6_final.odb``.
+
+The sign-off command ran in groups, each with its own ``--out``.
+The timing, logic and gatesim groups read ``5_route.odb`` through a copy of the configuration (its wires are those of ``6_final.odb``, which only adds the filler cells' supply connections), and the layout and decks groups read ``6_final.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``placement``, ``grid``, ``macros``
+     - PASS (4 of 4, 7 of 7, 7 of 7), on ``6_final.odb``
+   * - ``size``, ``structure``, ``equiv``, ``crossings``
+     - PASS
+   * - ``gatesim``
+     - PASS, 24 of 24, 510 s
+   * - ``parasitics``, ``corners``
+     - PASS
+   * - ``slack``
+     - FAIL, 28 of 36
+   * - ``electrical``
+     - FAIL, 7 of 13, slew only
+   * - ``lvs``
+     - PASS, 7 of 7, 481 s, on ``6_final.gds``
+   * - ``routing``, ``antenna``, ``power``, ``ir``, ``drc``, ``rtl``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``
+     - still running or not reached when this record was written
+
+The slack misses::
+
+    fail setup/func/SS: -0.035789 ns (at least 0), g_stream[6].u_capture.s2_index[0]$_DFF_P_/QN to g_stream[6].u_predictor.s3_delta[15]$_DFF_P_/D; 7 of 32788 endpoints miss, by 0.1658 ns in all
+    fail hold/func/FF: -0.009964 ns (at least 0), g_stream[1].u_predictor.s3_attributes[21]$_DFF_P_/QN to g_stream[1].u_predictor.u_sram_hi.u_macro/wdata_in[37]; 52 of 32769 endpoints miss, by 0.1726 ns in all
+    fail setup/shift/SS: -3.4274 ns (at least 0), rst_n to u_reset_core.first_stage$_DFF_P_/D; 2 of 32788 endpoints miss, by 6.74 ns in all
+    fail hold/shift/SS: -0.002203 ns (at least 0), scan_in[4] to g_stream[0].u_capture.window1_base[38]$_DFFE_PP_/SI; 1 of 32785 endpoints miss, by 0.002203 ns in all
+
+Extraction reads setup 34 ps better than the global-route estimate (-35.8 against -70.1 ps).
+The functional misses are for the ECO on the routed database (``make eco``, not run yet).
+The shift-mode setup miss is a constraint fault: the shift SDC gives every input 40% of the 10 ns period, and the 1.0 ns bound on the reset inputs then starts after 4 ns.
+The slew misses (26 pins at SS, worst 374.6 ps against 320 ps) come from skipping the repair at global route.
+
+The final checks (``make final-checks``) gave 4 passed and 1 failed: the scan shift through all 16 chains (15,711 flops) of ``6_final.odb`` and its bad case, the four-state check on ``6_final.v`` and the final check's four bad cases pass, and the final check fails the die outline (1.969:1). It reads 0% SLVT (LVT 24,587 and RVT 84,083 of 108,670 logic cells) and 55.0% utilization of the core.
 
 Outline
 -------

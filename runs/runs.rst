@@ -51,11 +51,11 @@ A record of each run that decided something is beside this table.
      - 15,033
    * - r05
      - ``c5aa8fd``
-     - detailed route, pass 7 of 64, not finished in the session
-     - +20.1 after the tree, -70.1 at global route (global-route parasitics)
-     - 0 after the tree
-     - +0.6 SS, -5.7 FF at global route
+     - GDS; sign-off in groups, not whole
+     - -35.8 (extracted, SS)
+     - -0.166
+     - -1.8 SS, -10.0 FF (extracted)
      - 0
-     - 43,558 router markers after pass 0, 250 after pass 3, 5 after pass 7
+     - 0 router markers after pass 8 (43,558 after pass 0); drc not finished
      - 108,670
      - 15,155

@@ -5,27 +5,28 @@ Eight streams are filtered, predicted and encoded, packed up to six tokens a cyc
 Software programs it over a 32-bit AHB-Lite slave on the debug fabric clock.
 It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for 850 MHz and then to be moved to 880 MHz by timing ECO.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 The block is **not signed off**.
 The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
-Run r05 took that RTL through synthesis, placement, the clock tree and global route with the power grid on M9. Its detailed route came down from 43,558 router markers to 5 in seven passes (about 3.7 hours) and had not ended when this checkout was written, so there is no routed database, GDS or whole sign-off run yet (runs/r05_first_full_pass.rst).
+Run r05 took that RTL to a routed database and GDS with the power grid on M9 (the detailed route took 3.9 hours to reach no router marker).
+The sign-off command ran on it in groups, not yet as one whole run, and its misses (setup, hold, slew, the rtl proof, the die outline) stand in `signoff/pending`; the timing ECO on the routed database has not been run (runs/r05_first_full_pass.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 850 MHz, SS 0.63 V 100 C, 5% OCV | worst setup slack +20.1 ps after the clock tree (placement parasitics), -70.1 ps at global route (global-route parasitics, before the ECO) | run r05, `c5aa8fd` |
-| Hold at SS and FF | no violation | +0.6 ps at SS, -5.7 ps at FF at global route (not extracted) | run r05 |
+| Core clock | 850 MHz, SS 0.63 V 100 C, 5% OCV | worst setup slack -35.8 ps at SS, extracted, 7 endpoints (before the ECO) | run r05, `c5aa8fd`, sign-off `slack` |
+| Hold at SS and FF | no violation | -1.8 ps at SS, -10.0 ps at FF (52 SRAM data inputs), extracted | run r05, sign-off `slack` |
 | Throughput | at least 6,000 headers per 1,000 cycles | 6,000 (`FIGURE headers_per_kcycle`) | bench `test=workload`, run r03 |
 | Latency tap to ATB | at most 12 cycles at full rate | 11 (`FIGURE latency_cycles`) | bench `test=workload`, run r03 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% and 100%; 27 of 30 and 19 of 20 | run r03, `631dead` |
-| Bench on netlists | every run passes | 24 of 24 (`gatesim` on the placed netlist) | run r05 |
-| Cells | about 50,000 (ceiling 100,000) | 98,343 after synthesis, 108,670 after the clock tree (3,217 tree cells, 8,213 hold buffers): the planned size is corrected, see run r02 | run r05 |
-| SLVT share | at most 25% (plan under 15%) | 0% (LVT 22.7%) after placement | run r05 |
+| Bench on netlists | every run passes | 24 of 24 (`gatesim` on the synthesized and routed netlists) | run r05 |
+| Cells | about 50,000 (ceiling 100,000) | 98,343 after synthesis, 108,670 routed (3,217 tree cells, 8,213 hold buffers): the planned size is corrected, see run r02 | run r05 |
+| SLVT share | at most 25% (plan under 15%) | 0% (LVT 22.6%) routed | run r05, `check_final.py` |
 | Outline | 2:1 at 52% starting utilization | core 272.16 x 136.08 um (2.000) at 52.0%; die 276.48 x 140.40 um (1.969) in run r05, 280.80 x 140.40 um (2.000) from the corrected floorplan script, not yet placed | run r05, floorplan check |
-| Layers | signal M1 to M7, power M8 and M9 | signals on M2 to M7; M9 straps, M8 only via pads, cell rails on M1 and M2 | run r05 |
-| Static IR drop | 2% per rail | 1.37% VDD estimated by the flow with this grid on the placed database of `ae2300c` (sign-off `ir` not run) | run r05 |
+| Layers | signal M1 to M7, power M8 and M9 | signal wires on M1 to M7; M9 straps, M8 only via pads, cell rails on M1 and M2 | run r05 |
+| Static IR drop | 2% per rail | 1.35% VDD from the flow's analysis of the routed database (sign-off `ir` not finished) | run r05 |
 | 880 MHz by ECO | all limits at 1136.36 ps | not started | |
 
 ## Using it
