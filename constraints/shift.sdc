@@ -67,10 +67,9 @@ foreach port [get_ports {scan_out[*]}] {
 }
 
 # Resets
-# Both resets are asynchronous to their clocks and enter reset_sync, so their paths are bounded, not timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# No hold check on the asynchronous reset inputs.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# During shift both resets are held inactive and carry the 40% input delay of every
+# port, so they are timed as inputs of their clocks. A 1.0 ns bound from them would
+# start after that input delay and can't be met.
 
 # Crossings between clk and hclk
 # The two clock ports stay asynchronous during shift, so the functional crossings keep their bound. No chain crosses between them.

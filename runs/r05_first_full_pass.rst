@@ -189,7 +189,11 @@ The timing, logic and gatesim groups read ``5_route.odb`` through a copy of the 
      - FAIL, 7 of 13, slew only
    * - ``lvs``
      - PASS, 7 of 7, 481 s, on ``6_final.gds``
-   * - ``routing``, ``antenna``, ``power``, ``ir``, ``drc``, ``rtl``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``
+   * - ``rtl``
+     - FAIL, 4 of 6, 1,724 s, the same registers and SRAM inputs as on the placed database
+   * - ``power``
+     - PASS, 4 of 4, 868 s, an estimate, since the SRAM power is only its typical Liberty view
+   * - ``routing``, ``antenna``, ``ir``, ``drc``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``
      - still running or not reached when this record was written
 
 The slack misses::
@@ -201,7 +205,8 @@ The slack misses::
 
 Extraction reads setup 34 ps better than the global-route estimate (-35.8 against -70.1 ps).
 The functional misses are for the ECO on the routed database (``make eco``, not run yet).
-The shift-mode setup miss is a constraint fault: the shift SDC gives every input 40% of the 10 ns period, and the 1.0 ns bound on the reset inputs then starts after 4 ns.
+The shift-mode setup miss was a constraint fault: the shift SDC gives every input 40% of the 10 ns period, and the 1.0 ns bound on the reset inputs then started after 4 ns.
+The shift SDC now times both resets as inputs of their clocks, since they are held inactive during shift; ``signoff run --early`` on this run's ``3_3_place_gp.odb`` passes ``sdc`` (23 of 23), ``constrained`` (19 of 19) and ``exceptions`` (3 of 3) with it, and the routed timing has not been run again.
 The slew misses (26 pins at SS, worst 374.6 ps against 320 ps) come from skipping the repair at global route.
 
 The final checks (``make final-checks``) gave 4 passed and 1 failed: the scan shift through all 16 chains (15,711 flops) of ``6_final.odb`` and its bad case, the four-state check on ``6_final.v`` and the final check's four bad cases pass, and the final check fails the die outline (1.969:1). It reads 0% SLVT (LVT 24,587 and RVT 84,083 of 108,670 logic cells) and 55.0% utilization of the core.
