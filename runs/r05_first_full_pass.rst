@@ -193,7 +193,9 @@ The timing, logic and gatesim groups read ``5_route.odb`` through a copy of the 
      - FAIL, 4 of 6, 1,724 s, the same registers and SRAM inputs as on the placed database
    * - ``power``
      - PASS, 4 of 4, 868 s, an estimate, since the SRAM power is only its typical Liberty view
-   * - ``routing``, ``antenna``, ``ir``, ``drc``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``
+   * - ``ir``
+     - PASS, 2 of 2, 0.50% on VDD and 0.47% on VSS fed over the M9 straps, an estimate resting on the typical-only SRAM view
+   * - ``routing``, ``antenna``, ``drc``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``
      - still running or not reached when this record was written
 
 The slack misses::

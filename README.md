@@ -26,7 +26,7 @@ The sign-off command ran on it in groups, not yet as one whole run, and its miss
 | SLVT share | at most 25% (plan under 15%) | 0% (LVT 22.6%) routed | run r05, `check_final.py` |
 | Outline | 2:1 at 52% starting utilization | core 272.16 x 136.08 um (2.000) at 52.0%; die 276.48 x 140.40 um (1.969) in run r05, 280.80 x 140.40 um (2.000) from the corrected floorplan script, not yet placed | run r05, floorplan check |
 | Layers | signal M1 to M7, power M8 and M9 | signal wires on M1 to M7; M9 straps, M8 only via pads, cell rails on M1 and M2 | run r05 |
-| Static IR drop | 2% per rail | 1.35% VDD from the flow's analysis of the routed database (sign-off `ir` not finished) | run r05 |
+| Static IR drop | 2% per rail | 0.50% VDD, 0.47% VSS (sign-off `ir`, an estimate on the typical-only SRAM view) | run r05 |
 | 880 MHz by ECO | all limits at 1136.36 ps | not started | |
 
 ## Using it
