@@ -26,3 +26,5 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # extraction, so it needs no setup margin of its own.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 10
+# Percent of the Liberty slew and capacitance limits kept free by repair_design
+export ECO_SLEW_MARGIN = 10

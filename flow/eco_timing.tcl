@@ -49,8 +49,11 @@ source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 
-# Repair setup, then hold
+# Repair slew and capacitance, then setup, then hold
+# Skipping the repair at global route left pins over the Liberty slew at SS; the margin
+# covers the difference between global-route estimates and extraction.
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -76,7 +79,6 @@ global_route -end_incremental -congestion_iterations 30
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-optimize_mirroring
 utl::info FLW 960 "eco_timing: placement violations [check_placement -verbose]"
 
 # Count the changes

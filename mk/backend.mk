@@ -33,8 +33,10 @@ route: $(FLOW_RESULTS)/5_1_grt.odb
 	$(MAKE) -f $(BACKEND_ROOT)/mk/backend.mk route-report
 
 # Timing ECO on the routed and filled database, which rewrites 5_route.odb
+# It runs on a thread count of its own, pinned so that its result repeats.
+ECO_CORES = 6
 eco: $(FLOW_RESULTS)/5_3_fillcell.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(BACKEND_ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(MAKE) -f $(BACKEND_ROOT)/mk/backend.mk eco-report
 
 # Final database, extraction and GDS

@@ -2,7 +2,8 @@
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_PYTHON ?= python3
-CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/asap7/trace_compressor/base
+FLOW_VARIANT ?= base
+CHECKS_RESULTS = $(CHECKS_ROOT)/build/flow/results/asap7/trace_compressor/$(FLOW_VARIANT)
 CHECKS_WORK = $(CHECKS_ROOT)/build/checks
 FOUR_STATE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/four_state_check.py
 SCAN_SHIFT = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift_check.py

@@ -4,15 +4,18 @@ FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 8
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/trace_compressor/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/trace_compressor/base
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/trace_compressor/base
+# A variant keeps its own results, such as an ECO beside the database that it starts from.
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/trace_compressor/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/trace_compressor/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/trace_compressor/$(FLOW_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS unless it comes from the command line.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	FLOW_ROOT=$(FLOW_ROOT) \
 	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(FLOW_ARGS)

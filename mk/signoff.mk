@@ -10,8 +10,10 @@ endif
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = $(SIGNOFF_ROOT)/signoff/trace_compressor.toml
-SIGNOFF_OUT ?= $(SIGNOFF_ROOT)/build/signoff/trace_compressor
-SIGNOFF_LOG ?= $(SIGNOFF_ROOT)/build/signoff/trace_compressor.log
+SIGNOFF_OUT ?= $(SIGNOFF_ROOT)/build/signoff/trace_compressor_$(FLOW_VARIANT)
+SIGNOFF_LOG ?= $(SIGNOFF_ROOT)/build/signoff/trace_compressor_$(FLOW_VARIANT).log
+# Further options of the sign-off command, such as -j 8 or --record
+SIGNOFF_ARGS ?=
 SIGNOFF_STAGES = synth floorplan place cts grt route final
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(SIGNOFF_ROOT)/mk/signoff.mk
 STAGE_MAKE = $(MAKE) --no-print-directory -C $(SIGNOFF_ROOT) -f Makefile
@@ -31,7 +33,7 @@ signoff:
 signoff-only:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@rm -f $(SIGNOFF_LOG).status
-	@{ $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } | tee $(SIGNOFF_LOG)
+	@{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } | tee $(SIGNOFF_LOG)
 	@status=0; \
 	code=$$(cat $(SIGNOFF_LOG).status 2>/dev/null); \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \

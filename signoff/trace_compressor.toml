@@ -2,10 +2,14 @@ include = "signoff/trace_compressor.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant whose results are judged: base, or eco after the timing ECO
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/trace_compressor/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/trace_compressor/base/6_final.odb"
-gds = "build/flow/results/asap7/trace_compressor/base/6_final.gds"
+synth = "build/flow/results/asap7/trace_compressor/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/trace_compressor/$variant/6_final.odb"
+gds = "build/flow/results/asap7/trace_compressor/$variant/6_final.gds"
 
 # Modes
 [[mode]]
