@@ -9,9 +9,12 @@ create_clock -name hclk -period $shift_period_ps [get_ports hclk]
 set_clock_uncertainty -setup [expr {0.03 * $shift_period_ps}] [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
-# Scan enable
+# Scan enable and resets
 # scan_en is held high for the whole shift.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets inactive for the whole shift. Timed as inputs, they
+# failed hold by 43 ps into the first synchronizer stages, which no scan path reaches.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -31,16 +34,16 @@ set core_reference [at_mean_arrival clk]
 set ahb_reference [at_mean_arrival hclk]
 set port_delay_ps [expr {0.40 * $shift_period_ps}]
 
-# Core clock ports: taps, ATB and the core reset
-set core_inputs [get_ports {tap* atb_ready atb_afvalid atb_syncreq rst_n}]
+# Core clock ports: taps and ATB
+set core_inputs [get_ports {tap* atb_ready atb_afvalid atb_syncreq}]
 set core_outputs [get_ports {atb_valid atb_data[*] atb_bytes[*] atb_id[*] atb_afready}]
 set_input_delay {*}$core_reference -max $port_delay_ps $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
 set_output_delay {*}$core_reference -max $port_delay_ps $core_outputs
 set_output_delay {*}$core_reference -min 0 $core_outputs
 
-# Debug fabric clock ports: AHB-Lite and its reset
-set ahb_inputs [get_ports {ahb_* hresetn} -filter {direction == input}]
+# Debug fabric clock ports: AHB-Lite
+set ahb_inputs [get_ports {ahb_*} -filter {direction == input}]
 set ahb_outputs [get_ports {ahb_*} -filter {direction == output}]
 set_input_delay {*}$ahb_reference -max $port_delay_ps $ahb_inputs
 set_input_delay {*}$ahb_reference -min 0 $ahb_inputs
@@ -65,11 +68,6 @@ foreach port [get_ports {scan_out[*]}] {
   set_output_delay {*}$reference -max $port_delay_ps $port
   set_output_delay {*}$reference -min 0 $port
 }
-
-# Resets
-# During shift both resets are held inactive and carry the 40% input delay of every
-# port, so they are timed as inputs of their clocks. A 1.0 ns bound from them would
-# start after that input delay and can't be met.
 
 # Crossings between clk and hclk
 # The two clock ports stay asynchronous during shift, so the functional crossings keep their bound. No chain crosses between them.
