@@ -14,8 +14,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
 write_spef $spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -41,17 +41,16 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
-# Route globally for the repair's wire estimates
-# Global-route estimates read setup about 40 ps worse than extraction here, so the
-# repair margins are small.
+# Start an incremental global route over the routed wires
+# A full global route here routes nothing, since every net already has its wires, so
+# the repair reads the extracted parasitics and not global-route estimates.
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -verbose
-estimate_parasitics -global_routing
+global_route -start_incremental
 
 # Repair slew and capacitance, then setup, then hold
-# Skipping the repair at global route left pins over the Liberty slew at SS; the margin
-# covers the difference between global-route estimates and extraction.
+# Skipping the repair at global route left pins over the Liberty slew at SS. New nets
+# have no extracted wires during the repair, so the margins cover their wire delay.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
@@ -70,12 +69,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-global_route -start_incremental
+set padding [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+set_placement_padding -global -left $padding -right $padding
 detailed_placement
-global_route -end_incremental -congestion_iterations 30
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -98,7 +94,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 961 "eco_timing: $added instances added, $resized resized, $moved moved"
 
 # Remove the wires of every net whose pins changed or moved
-set unrouted 0
+set changed_nets 0
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -115,12 +112,23 @@ foreach net [$block getNets] {
       }
     }
   }
+  incr changed_nets $changed
   if {$changed && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_iterations 30
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
   }
 }
-utl::info FLW 962 "eco_timing: $unrouted nets to route again"
+utl::info FLW 962 "eco_timing: $changed_nets nets changed, $destroyed wires removed, $unrouted nets without wires"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # Route the changed nets
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
