@@ -23,6 +23,8 @@ add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 # Vias from the M9 straps into every M4 stripe of each SRAM
+# Two via columns here too: the wider stacks over the SRAM stripes left M7 pads of
+# 0.72 um (M7.W.2 allows 0.64) and M5 pads of ten minimum widths (M5.W.3).
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells {fakeregfile_128x64} \
   -halo {0 0 0 0} -grid_over_boundary
-add_pdn_connect -grid {sram} -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid {sram} -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
