@@ -2,7 +2,7 @@ Run r05: first full pass to GDS and sign-off
 ============================================
 
 RTL of commit ``c5aa8fd`` (the frozen RTL) and the flow of commit ``5327a25``, from synthesis to GDS with ``make synth floorplan place cts grt route final`` (8 threads, 10 for the detailed router).
-The sign-off command was then run on the routed database in groups (``--only``), not as one whole run, and the final checks were run (``make final-checks``).
+The whole sign-off run and the final checks were then run on the routed database (``make signoff-only``).
 
 Power grid
 ----------
@@ -167,51 +167,83 @@ Routed database
 The flow's own final report gives setup -35.8 ps (TNS -165.8 ps) at SS, hold -1.8 ps at SS and -10.0 ps at FF, 119.4 ps of ``clk`` skew at SS, a worst clock-pin slew of 36.3 ps at TT, and 1.35% VDD drop from its own grid analysis.
 The picture ``runs/routed.png`` was drawn by ``flow/final_image.tcl`` from ``6_final.odb``.
 
-The sign-off command ran in groups, each with its own ``--out``.
-The timing, logic and gatesim groups read ``5_route.odb`` through a copy of the configuration (its wires are those of ``6_final.odb``, which only adds the filler cells' supply connections), and the layout and decks groups read ``6_final.odb``.
+Whole sign-off run
+------------------
+
+``make signoff-only SIGNOFF_ARGS="-j 8 --record"`` ran the whole ``signoff run signoff/trace_compressor.toml`` in both modes on ``6_final.odb`` and ``6_final.gds`` of this run, with the configuration of commit ``812d5ba``, and then the final checks.
+It took 4,604 s and ended::
+
+    SIGNOFF FAIL trace_compressor (not signed off): 23 passed; failed: drc, exceptions; open: rtl, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - ``placement``, ``grid``, ``macros``
-     - PASS (4 of 4, 7 of 7, 7 of 7), on ``6_final.odb``
-   * - ``size``, ``structure``, ``equiv``, ``crossings``
-     - PASS
-   * - ``gatesim``
-     - PASS, 24 of 24, 510 s
-   * - ``parasitics``, ``corners``
-     - PASS
-   * - ``slack``
-     - FAIL, 28 of 36
-   * - ``electrical``
-     - FAIL, 7 of 13, slew only
+     - Time (s)
+   * - ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``goals``
+     - PASS (bench 16 of 16, 100% lines and branches, 90% of mutants and 95% of control mutants)
+     - 0 to 3,664
+   * - ``size``, ``structure``, ``equiv``, ``crossings``, ``gatesim``
+     - PASS (crossings 10 of 10 with 1,923 crossings, gatesim 24 of 24)
+     - 74 to 2,237
+   * - ``placement``, ``grid``, ``macros``, ``routing``
+     - PASS (routing 6 of 6: no open, short or router marker, no signal above M7)
+     - 145 to 3,714
+   * - ``parasitics``, ``corners``, ``clocks``, ``sdc``, ``constrained``
+     - PASS (port registers within 28.6 ps of the mean at SS against 58.8 ps, clock-pin slew 33.0 ps at TT against 60)
+     - 980 to 3,105
+   * - ``power``, ``ir``
+     - PASS, 92.1 mW and 0.50% (VDD) and 0.47% (VSS), estimates resting on the typical-only SRAM view
+     - 1,148 and 1,545
    * - ``lvs``
-     - PASS, 7 of 7, 481 s, on ``6_final.gds``
+     - PASS, 7 of 7, no open among 109,142 nets and no short
+     - 908
+   * - ``slack``
+     - OPEN, 31 of 36
+     - 986
+   * - ``electrical``
+     - OPEN, 7 of 13, slew only
+     - 970
    * - ``rtl``
-     - FAIL, 4 of 6, 1,724 s, the same registers and SRAM inputs as on the placed database
-   * - ``power``
-     - PASS, 4 of 4, 868 s, an estimate, since the SRAM power is only its typical Liberty view
-   * - ``ir``
-     - PASS, 2 of 2, 0.50% on VDD and 0.47% on VSS fed over the M9 straps, an estimate resting on the typical-only SRAM view
-   * - ``routing``, ``antenna``, ``drc``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``
-     - still running or not reached when this record was written
+     - OPEN, 4 of 6
+     - 4,604
+   * - ``drc``
+     - FAIL, 3 of 5
+     - 3,631
+   * - ``exceptions``
+     - FAIL, 2 of 3
+     - 3,098
 
-The slack misses::
+The figures went to ``runs/signoff.csv``.
+The misses, as printed::
 
     fail setup/func/SS: -0.035789 ns (at least 0), g_stream[6].u_capture.s2_index[0]$_DFF_P_/QN to g_stream[6].u_predictor.s3_delta[15]$_DFF_P_/D; 7 of 32788 endpoints miss, by 0.1658 ns in all
     fail hold/func/FF: -0.009964 ns (at least 0), g_stream[1].u_predictor.s3_attributes[21]$_DFF_P_/QN to g_stream[1].u_predictor.u_sram_hi.u_macro/wdata_in[37]; 52 of 32769 endpoints miss, by 0.1726 ns in all
-    fail setup/shift/SS: -3.4274 ns (at least 0), rst_n to u_reset_core.first_stage$_DFF_P_/D; 2 of 32788 endpoints miss, by 6.74 ns in all
-    fail hold/shift/SS: -0.002203 ns (at least 0), scan_in[4] to g_stream[0].u_capture.window1_base[38]$_DFFE_PP_/SI; 1 of 32785 endpoints miss, by 0.002203 ns in all
+    fail hold/shift/FF: -0.043636 ns (at least 0), rst_n to u_reset_core.first_stage$_DFF_P_/D; 57 of 32787 endpoints miss, by 0.2696 ns in all
+    fail slew/func/SS: 26 pins over; worst _099936_/E 0.3746 ns (at most 0.32), _099934_/A 0.3745 ns (at most 0.32)
+    fail rule/M5.W.3: 98 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (133.61, 70.10) ...; stock blocks have none
+    fail rule/M7.W.2: 323 of 'Max. horizontal width of M7 : 640nm' at (9.56, 84.72) ...; stock blocks have none
+    fail reasons: 1 of 15 exceptions have no reason (...): set_false_path at constraints/shift.sdc:82
+    fail registers: 2344 of 16034 registers' next states differ from the RTL: g_stream[0].u_predictor.result_confidence, ...
+    fail macros: 40 of 2628 macro inputs differ from the RTL: g_stream[7].u_predictor.u_sram_lo.u_macro/waddr_in[5], ...
 
-Extraction reads setup 34 ps better than the global-route estimate (-35.8 against -70.1 ps).
-The functional misses are for the ECO on the routed database (``make eco``, not run yet).
-The shift-mode setup miss was a constraint fault: the shift SDC gives every input 40% of the 10 ns period, and the 1.0 ns bound on the reset inputs then started after 4 ns.
-The shift SDC now times both resets as inputs of their clocks, since they are held inactive during shift; ``signoff run --early`` on this run's ``3_3_place_gp.odb`` passes ``sdc`` (23 of 23), ``constrained`` (19 of 19) and ``exceptions`` (3 of 3) with it, and the routed timing has not been run again.
-The slew misses (26 pins at SS, worst 374.6 ps against 320 ps) come from skipping the repair at global route.
+The drc deck ran on 84 of the die's 420 windows, and 94,430 markers in 22 rules that stock blocks break too were not judged.
+Both judged rules fail on via stacks from the M9 straps into the SRAMs' M4 stripes: that connection had no column limit, so its stacks were four to seven cuts wide, with M7 pads of 0.72 um and M5 pads of 0.48 um (ten minimum widths).
+The core grid's two-column stacks had neither.
+The SRAM connection now has two columns as well (``0295f78``); on this run's floorplan all 46,779 stacks then have two columns, and the change has not been routed.
 
-The final checks (``make final-checks``) gave 4 passed and 1 failed: the scan shift through all 16 chains (15,711 flops) of ``6_final.odb`` and its bad case, the four-state check on ``6_final.v`` and the final check's four bad cases pass, and the final check fails the die outline (1.969:1). It reads 0% SLVT (LVT 24,587 and RVT 84,083 of 108,670 logic cells) and 55.0% utilization of the core.
+The shift hold misses come from the shift SDC of ``2b87007``, which timed both resets as inputs.
+The tester holds them inactive through the shift, so the shift SDC now holds them by case analysis (``e4dd940``).
+That commit replaced ``constraints/shift.sdc`` while this run went on, and the ``exceptions`` miss names line 82, which holds an exception with its seven-word comment only in the old file, so the check most likely read the two versions.
+``signoff run --early`` on this run's ``3_3_place_gp.odb`` with the new file passes ``exceptions`` (3 of 3, 16 exceptions), ``sdc`` (23 of 23) and ``constrained`` (19 of 19).
+The ``rtl`` misses have the same roots as on the placed database (see above), and the setup, hold and slew misses are left to the ECO (run r06).
+
+The final checks gave 4 passed and 1 failed: the scan shift through all 16 chains (15,711 flops) of ``6_final.odb`` and its bad case, the four-state check on ``6_final.v`` and the final check's four bad cases pass, and the final check fails the die outline (1.969:1).
+It reads 0% SLVT (LVT 24,587 and RVT 84,083 of 108,670 logic cells) and 55.0% utilization of the core.
+
+Before the whole run, the checks had been run in groups with their own ``--out`` folders, on ``5_route.odb`` for timing, logic and gatesim and on ``6_final.odb`` for layout and lvs.
+They gave the same passes and the same functional misses, with ``rtl`` at 2,345 registers, and in shift mode a setup miss of 3.43 ns from ``rst_n`` under the 1.0 ns bound of the shift SDC before ``2b87007`` and a hold miss of 2.2 ps at ``scan_in[4]``.
 
 Outline
 -------

@@ -5,6 +5,7 @@ Each row is one run of the flow on the whole design at 850 MHz.
 Run r03, the bench, coverage and mutant checks, has a record of its own.
 Slack is the worst setup slack of ``clk`` at SS with placement parasitics and ideal clocks unless the stage says otherwise.
 A record of each run that decided something is beside this table.
+``runs/signoff.csv`` holds the figures of the last sign-off run made with ``--record``, written by the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -51,11 +52,11 @@ A record of each run that decided something is beside this table.
      - 15,033
    * - r05
      - ``c5aa8fd``
-     - GDS; sign-off in groups, not whole
+     - GDS; whole sign-off run, SIGNOFF FAIL (drc, exceptions; rtl, slack, electrical open)
      - -35.8 (extracted, SS)
      - -0.166
      - -1.8 SS, -10.0 FF (extracted)
      - 0
-     - 0 router markers after pass 8 (43,558 after pass 0); drc not finished
+     - 0 router markers after pass 8 (43,558 after pass 0); sign-off drc 421 markers in M7.W.2 and M5.W.3 (84 of 420 windows)
      - 108,670
      - 15,155
