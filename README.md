@@ -10,14 +10,15 @@ It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for
 The block is **not signed off**.
 The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
 Run r05 took that RTL to a routed database and GDS with the power grid on M9 (the detailed route took 3.9 hours to reach no router marker).
-The sign-off command ran on it in groups, not yet as one whole run, and its misses (setup, hold, slew, the rtl proof, the die outline) stand in `signoff/pending`; the timing ECO on the routed database has not been run (runs/r05_first_full_pass.rst).
+The whole sign-off run on it ended in SIGNOFF FAIL with 23 checks passed (runs/r05_first_full_pass.rst).
+Its misses stand in `signoff/pending`: setup, hold and slew before the timing ECO, the rtl proof, two DRC rules on the SRAM grid's via stacks, one exception reason, and the die outline.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 850 MHz, SS 0.63 V 100 C, 5% OCV | worst setup slack -35.8 ps at SS, extracted, 7 endpoints (before the ECO) | run r05, `c5aa8fd`, sign-off `slack` |
-| Hold at SS and FF | no violation | -1.8 ps at SS, -10.0 ps at FF (52 SRAM data inputs), extracted | run r05, sign-off `slack` |
+| Core clock | 850 MHz, SS 0.63 V 100 C, 5% OCV | worst setup slack -35.8 ps at SS, extracted, 7 endpoints (before the ECO) | run r05, `c5aa8fd`, whole sign-off run, `slack` |
+| Hold at SS and FF | no violation | func +3.4 ps at SS and -10.0 ps at FF (52 SRAM data inputs); shift -43.6 ps at FF (57 endpoints, worst from the resets, which the shift SDC now holds by case analysis) | run r05, whole sign-off run, `slack` |
 | Throughput | at least 6,000 headers per 1,000 cycles | 6,000 (`FIGURE headers_per_kcycle`) | bench `test=workload`, run r03 |
 | Latency tap to ATB | at most 12 cycles at full rate | 11 (`FIGURE latency_cycles`) | bench `test=workload`, run r03 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% and 100%; 27 of 30 and 19 of 20 | run r03, `631dead` |
