@@ -27,6 +27,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/synth_registers.tcl
 
 # Floorplan
 export MIN_ROUTING_LAYER = M2
