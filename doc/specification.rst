@@ -28,7 +28,7 @@ Clocks and modes
      - ``ahb_regs`` and the ``hclk`` ends of the crossings
    * - both ports in ``shift``
      - 10 ns (100 MHz)
-     - scan shift, ``scan_en`` held at 1
+     - scan shift, ``scan_en`` held at 1 and both resets held inactive
 
 In the functional mode ``func``, ``scan_en`` is held at 0.
 Setup is timed at SS (0.63 V, 100 C) with 5% on-chip variation, hold at SS and FF.
@@ -291,6 +291,7 @@ Signal routing uses M1 to M7.
 The power grid uses only M8 and M9 above the cell rails.
 Straps of 0.8 um run north-south on M9 at a 2.7 um pitch for each net, and via stacks join them to the M1 rails (with an M2 copy) and to every M4 supply stripe of each SRAM, so every macro has at least one VDD and one VSS strap over it.
 M8 carries only the stacks' landing pads, because horizontal M8 straps run parallel to the rails and can't feed them.
+Each stack is two cuts wide, since wider stacks leave M7 pads over the 0.64 um width limit of M7 and M5 pads at even multiples of the M5 minimum width.
 The drop is set by the rail length between stacks, so the strap pitch was chosen from the flow's estimate: 2.4% at 5.4 um, 1.7% at 3.6 um and 1.4% at 2.7 um (run r05).
 The macro's Liberty gives about 4.7 mW at 850 MHz (1.345 pJ per edge on each clock pin), more than the 1.5 mW that the specification assumes, and the grid is sized for the Liberty figure.
 Static IR drop must stay within 2% per rail.
