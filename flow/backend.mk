@@ -9,7 +9,10 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Global route
+# The stage keeps the layer settings that the floorplan stored, so they are set again here.
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.15 M6 0.15 M7 0.15
 # Skip the repair at global route
 # Its incremental reroutes took 17 of the stage's 30 minutes for 22 ps of setup. The
 # remaining setup and hold misses are repaired on the routed database by ECO.
@@ -22,9 +25,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_layer_rc.tcl
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Timing ECO on the routed database
-# The repair reads global-route estimates, which read setup 20 to 45 ps worse than
-# extraction, so it needs no setup margin of its own.
-export ECO_SETUP_MARGIN = 0
+# The repair reads extracted wires for the nets that it leaves alone and no wires for
+# the nets that it adds, so both margins cover a new net's wire delay.
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
 # Percent of the Liberty slew and capacitance limits kept free by repair_design
 export ECO_SLEW_MARGIN = 10

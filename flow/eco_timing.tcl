@@ -9,11 +9,8 @@ set ::clock_tree_built 1
 uplevel #0 [list source $::env(FLOW_SDC_FILE)]
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires and report the slack before repair
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Read the extracted wires and report the slack before repair
 set spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
-write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -129,17 +126,4 @@ foreach net [$block getNets] {
 }
 utl::info FLW 962 "eco_timing: $changed_nets nets changed, $destroyed wires removed, $unrouted nets without wires"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-
-# Route the changed nets
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 963 "eco_timing: the design has unrouted nets"
-}
-
-# Fill and connect the supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-utl::info FLW 964 "eco_timing: placement violations [check_placement -verbose]"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_placed.sdc

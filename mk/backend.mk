@@ -11,7 +11,7 @@ BACKEND_ORFS = $(ORFS) $(if $(BACKEND_CONFIG),DESIGN_CONFIG=$(abspath $(BACKEND_
 BACKEND_CORNERS = slow typical fast
 BACKEND_TIMING = $(BACKEND_ROOT)/flow/route_timing.tcl
 
-.PHONY: cts grt route eco final cts-report grt-report route-report eco-report final-report
+.PHONY: cts grt route eco eco-repair eco-route final cts-report grt-report route-report eco-report final-report
 
 # Clock tree and repair from the placed database
 cts: $(FLOW_RESULTS)/3_place.odb
@@ -33,11 +33,18 @@ route: $(FLOW_RESULTS)/5_1_grt.odb
 	$(MAKE) -f $(BACKEND_ROOT)/mk/backend.mk route-report
 
 # Timing ECO on the routed and filled database, which rewrites 5_route.odb
-# It runs on a thread count of its own, pinned so that its result repeats.
+# The repair saves 5_4_eco_placed.odb, and the route of the changed nets starts from it.
+# Both run on thread counts of their own, pinned so that their results repeat.
 ECO_CORES = 6
-eco: $(FLOW_RESULTS)/5_3_fillcell.odb
-	$(BACKEND_ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+eco: eco-repair eco-route
 	$(MAKE) -f $(BACKEND_ROOT)/mk/backend.mk eco-report
+
+eco-repair: $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(BACKEND_ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(BACKEND_ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+
+eco-route:
+	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
 # Final database, extraction and GDS
 final: $(FLOW_RESULTS)/5_route.odb
