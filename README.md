@@ -48,11 +48,12 @@ Other targets:
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow stages, each from the previous stage's saved database in `build/flow` |
 | `make cts`, `make grt`, `make route`, `make final` | the later stages, with the settings of `flow/backend.mk` |
-| `make eco` | timing repair on the routed database (`flow/eco_timing.tcl`), which rewrites `5_route.odb`; not run yet |
-| `make signoff` | every stage from synthesis to GDS, then `signoff-only` |
+| `make eco` | timing ECO on the routed database: extraction, repair of slew, setup and hold, and the route of the changed nets, each in a session of its own (`flow/eco_extract.tcl`, `flow/eco_timing.tcl`, `flow/eco_route.tcl`), which rewrites `5_route.odb` |
+| `make signoff` | every stage from synthesis through the ECO to GDS, then `signoff-only`; it takes about 8 hours and has not yet run as one command |
 | `make signoff-only` | the whole `signoff run` and `final-checks` on the results as they stand; SIGNOFF OPEN passes while each miss is in `signoff/pending` |
 | `make final-checks` | the final layout check, the four-state check on the final netlist and the scan shift on the final database, each with its bad case |
 | `make handoff` | GDS, netlist, SPEF, SDC, abstract LEF and a Liberty model per corner in `build/handoff` |
+| `FLOW_VARIANT=eco` on any flow, check or sign-off target | works on the results of that variant in `build/flow`, such as a copy that an ECO rewrites |
 | `make four-state`, `make four-state-synth` | the four-state Icarus check on the RTL or the synthesized netlist |
 | `make scan-shift` | the scan shift through all 16 chains of the latest placed or routed database |
 | `make model-test` | the reference model, decoder and cycle model self-test |
