@@ -60,3 +60,13 @@ A record of each run that decided something is beside this table.
      - 0 router markers after pass 8 (43,558 after pass 0); sign-off drc 421 markers in M7.W.2 and M5.W.3 (84 of 420 windows)
      - 108,670
      - 15,155
+   * - r06
+     - ``c5aa8fd``, the ECO on r05's routed database
+     - GDS; sign-off by group, no drc or rtl
+     - +15.6 (extracted, SS)
+     - 0
+     - +21.7 SS, +4.3 FF (extracted)
+     - 0 (incremental)
+     - 0 router markers after pass 4 (1,807 after pass 0)
+     - 109,344
+     - 15,205

@@ -11,23 +11,25 @@ The block is **not signed off**.
 The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
 Run r05 took that RTL to a routed database and GDS with the power grid on M9 (the detailed route took 3.9 hours to reach no router marker).
 The whole sign-off run on it ended in SIGNOFF FAIL with 23 checks passed (runs/r05_first_full_pass.rst).
-Its misses stand in `signoff/pending`: setup, hold and slew before the timing ECO, the rtl proof, two DRC rules on the SRAM grid's via stacks, one exception reason, and the die outline.
+Run r06, the timing ECO on that database, met setup, hold and slew in both modes, and the sign-off groups that it ran pass (runs/r06_timing_eco.rst).
+What stays open stands in `signoff/pending`: the rtl proof, two DRC rules on the SRAM grid's via stacks and the die outline, each fixed in the scripts and waiting for the next full run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 850 MHz, SS 0.63 V 100 C, 5% OCV | worst setup slack -35.8 ps at SS, extracted, 7 endpoints (before the ECO) | run r05, `c5aa8fd`, whole sign-off run, `slack` |
-| Hold at SS and FF | no violation | func +3.4 ps at SS and -10.0 ps at FF (52 SRAM data inputs); shift -43.6 ps at FF (57 endpoints, worst from the resets, which the shift SDC now holds by case analysis) | run r05, whole sign-off run, `slack` |
+| Core clock | 850 MHz, SS 0.63 V 100 C, 5% OCV | worst setup slack +15.6 ps at SS, extracted (-35.8 ps before the ECO, run r05) | run r06, sign-off `slack` |
+| Hold at SS and FF | no violation | func +21.7 ps at SS and +4.3 ps at FF, shift +10.5 ps at SS and +4.3 ps at FF, extracted | run r06, sign-off `slack` |
+| Slew, capacitance | Liberty limits | no pin over (26 pins over 320 ps at SS before the ECO) | run r06, sign-off `electrical` |
 | Throughput | at least 6,000 headers per 1,000 cycles | 6,000 (`FIGURE headers_per_kcycle`) | bench `test=workload`, run r03 |
 | Latency tap to ATB | at most 12 cycles at full rate | 11 (`FIGURE latency_cycles`) | bench `test=workload`, run r03 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% and 100%; 27 of 30 and 19 of 20 | run r03, `631dead` |
-| Bench on netlists | every run passes | 24 of 24 (`gatesim` on the synthesized and routed netlists) | run r05 |
-| Cells | about 50,000 (ceiling 100,000) | 98,343 after synthesis, 108,670 routed (3,217 tree cells, 8,213 hold buffers): the planned size is corrected, see run r02 | run r05 |
-| SLVT share | at most 25% (plan under 15%) | 0% (LVT 22.6%) routed | run r05, `check_final.py` |
-| Outline | 2:1 at 52% starting utilization | core 272.16 x 136.08 um (2.000) at 52.0%; die 276.48 x 140.40 um (1.969) in run r05, 280.80 x 140.40 um (2.000) from the corrected floorplan script, not yet placed | run r05, floorplan check |
+| Bench on netlists | every run passes | 24 of 24 (`gatesim` on the synthesized and routed netlists) | runs r05 and r06 |
+| Cells | about 50,000 (ceiling 100,000) | 98,343 after synthesis, 108,670 routed (3,217 tree cells, 8,213 hold buffers), 109,344 after the ECO (8,867 hold buffers): the planned size is corrected, see run r02 | runs r05 and r06 |
+| SLVT share | at most 25% (plan under 15%) | 0% (LVT 22.5% of 109,344 cells) after the ECO | run r06, `check_final.py` |
+| Outline | 2:1 at 52% starting utilization | core 272.16 x 136.08 um (2.000) at 52.0%; die 276.48 x 140.40 um (1.969) in runs r05 and r06, 280.80 x 140.40 um (2.000) from the corrected floorplan script, not yet placed | run r05, floorplan check |
 | Layers | signal M1 to M7, power M8 and M9 | signal wires on M1 to M7; M9 straps, M8 only via pads, cell rails on M1 and M2 | run r05 |
-| Static IR drop | 2% per rail | 0.50% VDD, 0.47% VSS (sign-off `ir`, an estimate on the typical-only SRAM view) | run r05 |
+| Static IR drop | 2% per rail | 0.50% VDD, 0.47% VSS (sign-off `ir`, an estimate on the typical-only SRAM view) | runs r05 and r06 |
 | 880 MHz by ECO | all limits at 1136.36 ps | not started | |
 
 ## Using it
