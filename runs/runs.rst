@@ -70,3 +70,13 @@ A record of each run that decided something is beside this table.
      - 0 router markers after pass 4 (1,807 after pass 0)
      - 109,344
      - 15,205
+   * - r07
+     - ``c5aa8fd``, synthesis of ``2eac7d9``, flow of ``a830a9a``
+     - detailed placement and repair (clock tree started)
+     - +41.1
+     - 0
+     - -7.5 (ideal clocks)
+     - GRT not run
+     - not run
+     - 97,479 (15,947 flops)
+     - 14,135
