@@ -20,9 +20,10 @@ cts: $(FLOW_RESULTS)/3_place.odb
 	$(MAKE) -f $(BACKEND_ROOT)/mk/backend.mk cts-report
 
 # Global route, judged before the detailed route starts
+GRT_CORES = 8
 grt: $(FLOW_RESULTS)/4_cts.odb
 	$(BACKEND_ORFS) clean_route
-	$(BACKEND_ORFS) do-5_1_grt
+	$(BACKEND_ORFS) NUM_CORES=$(GRT_CORES) do-5_1_grt
 	$(MAKE) -f $(BACKEND_ROOT)/mk/backend.mk grt-report
 
 # Detailed route and filler cells
@@ -52,10 +53,11 @@ postroute-route:
 	else $(BACKEND_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/postroute_route.tcl RUN_LOG_NAME_STEM=5_4_repair_route; fi
 
 # Final database, extraction and GDS
+FINAL_CORES = 8
 final: $(FLOW_RESULTS)/5_route.odb
 	$(BACKEND_ORFS) clean_finish
-	$(BACKEND_ORFS) do-finish
-	$(BACKEND_ORFS) do-gds
+	$(BACKEND_ORFS) NUM_CORES=$(FINAL_CORES) do-finish
+	$(BACKEND_ORFS) NUM_CORES=$(FINAL_CORES) do-gds
 	$(MAKE) -f $(BACKEND_ROOT)/mk/backend.mk final-report
 
 # Timing, clock and size figures, one session a corner

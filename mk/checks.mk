@@ -24,11 +24,12 @@ four-state:
 	$(FOUR_STATE)
 
 # Run on the synthesized and the final netlist
+# The final netlist's work folder is named by variant, so that two databases' checks can run side by side.
 four-state-synth:
 	$(FOUR_STATE) --netlist $(FOUR_STATE_SYNTH)
 
 four-state-final:
-	$(FOUR_STATE) --netlist $(FOUR_STATE_FINAL)
+	$(FOUR_STATE) --netlist $(FOUR_STATE_FINAL) --out $(CHECKS_WORK)/four_state/final_$(FLOW_VARIANT)
 
 # Run every bad case, each of which must end in an unknown output
 four-state-cases:
@@ -43,15 +44,15 @@ four-state-cases:
 
 # Shift every chain of the latest placed or routed database
 scan-shift:
-	$(SCAN_SHIFT) $(SCAN_SOURCE)
+	$(SCAN_SHIFT) $(SCAN_SOURCE) --out $(CHECKS_WORK)/scan_shift/final_$(FLOW_VARIANT)
 
 # Shift with a swapped scan connection, which must fail on that chain alone
 SCAN_CASE = $(CHECKS_ROOT)/tests/cases/scan_shift_swapped_pair.txt
-SCAN_CASE_LOG = $(CHECKS_WORK)/scan_shift_swapped_pair.log
+SCAN_CASE_LOG = $(CHECKS_WORK)/scan_shift_swapped_pair_$(FLOW_VARIANT).log
 
 scan-shift-cases:
 	@mkdir -p $(CHECKS_WORK)
-	@if $(SCAN_SHIFT) $(SCAN_SOURCE) --case swapped_pair > $(SCAN_CASE_LOG) 2>&1; then \
+	@if $(SCAN_SHIFT) $(SCAN_SOURCE) --case swapped_pair --out $(CHECKS_WORK)/scan_shift/swapped_pair_$(FLOW_VARIANT) > $(SCAN_CASE_LOG) 2>&1; then \
 	  cat $(SCAN_CASE_LOG); echo "scan shift case swapped_pair passed, a failure was expected"; exit 1; \
 	fi
 	@cat $(SCAN_CASE_LOG)

@@ -67,7 +67,7 @@ eco880-start:
 	cp $(basename $(ECO880_START)).spef $(ECO880_STEM)_start.spef
 	$(ECO880_CHANGE_LIST) --count $(ECO880_FROZEN) --out $(ECO880_RESULTS)/frozen_cells.txt
 
-# Setup and hold in both modes, one session a mode and corner
+# Setup and hold in both modes, one session a mode and corner, the four side by side
 # ECO880_STAGE is start, placed (the repaired database on the start's wires) or final.
 ECO880_STAGE ?= start
 ECO880_TIMING_ODB = $(if $(filter final,$(ECO880_STAGE)),$(ECO880_RESULTS)/6_final.odb,$(ECO880_STEM)_$(ECO880_STAGE).odb)
@@ -76,18 +76,27 @@ ECO880_TIMING_MODES = func shift
 ECO880_TIMING_CORNERS = slow fast
 ECO880_SHIFT_SDC = $(ECO880_ROOT)/constraints/shift.sdc
 
+ECO880_TIMING_CORES ?= 2
+
 eco880-timing:
-	@status=0; \
+	@pids=""; \
 	for mode in $(ECO880_TIMING_MODES); do \
 	  sdc=$$(test $$mode = func && echo $(ECO880_SDC) || echo $(ECO880_SHIFT_SDC)); \
 	  for corner in $(ECO880_TIMING_CORNERS); do \
 	    name=round$(ECO880_ROUND)_$(ECO880_STAGE)_$${mode}; \
-	    figures=$(ECO880_REPORTS)/$${name}_$$corner.txt; \
-	    rm -f $$figures; \
+	    rm -f $(ECO880_REPORTS)/$${name}_$$corner.txt; \
 	    echo "eco880: timing of $(notdir $(ECO880_TIMING_ODB)) in $$mode at $$corner"; \
 	    $(ECO880_ORFS) run RUN_SCRIPT=$(ECO880_ROOT)/eco/timing.tcl RUN_LOG_NAME_STEM=$${name}_$$corner \
-	      CORNERS=$$corner NUM_CORES=$(ECO880_CORES) ECO880_SDC=$$sdc ECO880_TIMING_NAME=$$name \
-	      ECO880_TIMING_ODB=$(ECO880_TIMING_ODB) ECO880_TIMING_SPEF=$(ECO880_TIMING_SPEF) > /dev/null 2>&1 || status=1; \
+	      CORNERS=$$corner NUM_CORES=$(ECO880_TIMING_CORES) ECO880_SDC=$$sdc ECO880_TIMING_NAME=$$name \
+	      ECO880_TIMING_ODB=$(ECO880_TIMING_ODB) ECO880_TIMING_SPEF=$(ECO880_TIMING_SPEF) > /dev/null 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(ECO880_TIMING_MODES); do \
+	  for corner in $(ECO880_TIMING_CORNERS); do \
+	    name=round$(ECO880_ROUND)_$(ECO880_STAGE)_$${mode}; \
+	    figures=$(ECO880_REPORTS)/$${name}_$$corner.txt; \
 	    if [ ! -s $$figures ]; then echo "eco880: no figures in $$mode at $$corner, see $(ECO880_LOGS)/$${name}_$$corner.log"; status=1; continue; fi; \
 	    grep -v '^#' $$figures | sed "s/^/$(ECO880_STAGE) $$mode $$corner /"; \
 	  done; \
@@ -156,5 +165,5 @@ eco880-signoff-only:
 
 # Hand-off views of the 880 MHz database, timed with its own constraints
 eco880-handoff:
-	$(MAKE) --no-print-directory -f $(ECO880_ROOT)/mk/signoff.mk handoff FLOW_VARIANT=$(ECO880_VARIANT) \
+	$(MAKE) --no-print-directory -f $(ECO880_ROOT)/mk/signoff.mk handoff-database FLOW_VARIANT=$(ECO880_VARIANT) \
 	  HANDOFF_FUNC_SDC=$(ECO880_SDC) HANDOFF_VT="$(ECO880_VT)"

@@ -2,7 +2,10 @@
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
-FLOW_CORES ?= 8
+# Thread counts are pinned per stage, so that a run repeats exactly: 4 from synthesis
+# through the clock tree (FLOW_CORES), 8 for global route and the final stage, 10 for the
+# detailed route and 6 for the post-route repair (mk/backend.mk), as on run r08.
+FLOW_CORES ?= 4
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # A variant keeps its own results, such as an ECO beside the database that it starts from.
 FLOW_VARIANT ?= base

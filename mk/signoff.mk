@@ -21,21 +21,56 @@ STAGE_MAKE = $(MAKE) --no-print-directory -C $(SIGNOFF_ROOT) -f Makefile
 SIGNOFF_TIMES = $(SIGNOFF_ROOT)/build/signoff/steps_$(FLOW_VARIANT).txt
 TIMED = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f "%C: %e s, %M kB peak"
 
-.PHONY: signoff signoff-stages signoff-only final-checks final-check final-check-cases handoff handoff-files handoff-sdc handoff-views
+.PHONY: signoff signoff-stages signoff-chain-850 signoff-chain-880 signoff-chain-views signoff-only final-checks final-check final-check-cases handoff handoff-database handoff-files handoff-sdc handoff-views
 
 # Release run: both databases, the sign-off of each and their hand-off views
-# The 850 MHz database is built and signed off, the 880 MHz ECO round runs on a copy of
-# it, and that is signed off in turn. Every step runs even when a sign-off fails, so that
-# the run reports all of them, and make fails at the end if any did.
+# The 850 MHz database is built first. Then three chains run side by side, since no
+# router runs in any of them: the 850 MHz sign-off; the 880 MHz ECO round on a copy of
+# that database, its sign-off and its views; and the 850 MHz views. Every step runs even
+# when a sign-off fails, so that the run reports all of them, and make fails at the end
+# if any did. Each chain writes its own log, and every step's time and memory go to
+# $(SIGNOFF_TIMES).
+SIGNOFF_RELEASE_ARGS ?= -j 8 --record
+SIGNOFF_RELEASE_ECO_ARGS ?= -j 6 --record
+SIGNOFF_CHAINS = signoff-chain-850 signoff-chain-880 signoff-chain-views
+SIGNOFF_CHAIN_LOG = $(SIGNOFF_ROOT)/build/signoff/$(FLOW_VARIANT)_$(1).log
+
+define signoff_step
+echo "signoff: step $(1)"; \
+if $(TIMED) $(STAGE_MAKE) $(2); then echo "signoff: step $(1) passed"; else echo "signoff: step $(1) FAILED"; status=1; fi
+endef
+
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_TIMES)); rm -f $(SIGNOFF_TIMES)
 	@$(TIMED) $(SIGNOFF_MAKE) signoff-stages || { echo "signoff: the 850 MHz database was not built, stopping"; exit 1; }
-	@status=0; \
-	for step in signoff-only eco880 eco880-signoff-only handoff eco880-handoff; do \
-	  echo "signoff: step $$step"; \
-	  if $(TIMED) $(STAGE_MAKE) $$step; then echo "signoff: step $$step passed"; else echo "signoff: step $$step FAILED"; status=1; fi; \
+	@pids=""; \
+	for chain in $(SIGNOFF_CHAINS); do \
+	  echo "signoff: $$chain, log in $(call SIGNOFF_CHAIN_LOG,$$chain)"; \
+	  $(SIGNOFF_MAKE) $$chain > $(call SIGNOFF_CHAIN_LOG,$$chain) 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for chain in $(SIGNOFF_CHAINS); do grep -E "^signoff: step |^SIGNOFF " $(call SIGNOFF_CHAIN_LOG,$$chain); done; \
 	cat $(SIGNOFF_TIMES); \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: a step FAILED"; fi; \
+	exit $$status
+
+# The three chains of make signoff after the 850 MHz stages
+signoff-chain-850:
+	@status=0; \
+	$(call signoff_step,signoff-only,signoff-only SIGNOFF_ARGS="$(SIGNOFF_RELEASE_ARGS)"); \
+	exit $$status
+
+signoff-chain-880:
+	@status=0; \
+	$(call signoff_step,eco880,eco880); \
+	$(call signoff_step,eco880-signoff-only,eco880-signoff-only ECO880_SIGNOFF_ARGS="$(SIGNOFF_RELEASE_ECO_ARGS)"); \
+	$(call signoff_step,eco880-handoff,eco880-handoff); \
+	exit $$status
+
+signoff-chain-views:
+	@status=0; \
+	$(call signoff_step,handoff-database,handoff-database); \
 	exit $$status
 
 # Flow stages of the 850 MHz database
@@ -69,7 +104,7 @@ FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FINAL_CHAINS ?= $(FLOW_WORK)/scan/$(FLOW_VARIANT)/chains.txt
 FINAL_CHECK_ARGS ?=
-FINAL_CHECKS_WORK ?= $(CHECKS_WORK)/final_layout
+FINAL_CHECKS_WORK ?= $(CHECKS_WORK)/final_layout_$(FLOW_VARIANT)
 FINAL_CHECK_STEPS ?= final-check final-check-cases four-state-final scan-shift scan-shift-cases
 FINAL_SOURCES = FOUR_STATE_FINAL=$(FINAL_NETLIST) SCAN_DATABASE=$(FINAL_ODB) SCAN_CHAINS=$(FINAL_CHAINS)
 CHECK_FINAL = openroad -python -exit -no_splash -threads 1 $(SIGNOFF_ROOT)/scripts/check_final.py
@@ -131,7 +166,12 @@ HANDOFF_ORFS = $(BACKEND_ORFS) $(if $(HANDOFF_VT),ASAP7_USE_VT='$(HANDOFF_VT)')
 HANDOFF_FILES = $(HANDOFF_NAME).gds $(HANDOFF_NAME).v func.sdc shift.sdc $(HANDOFF_NAME).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib $(HANDOFF_NAME)_$(corner).spef)
 
+# make handoff builds the views of both databases; handoff-database those of FLOW_VARIANT.
 handoff:
+	$(SIGNOFF_MAKE) handoff-database
+	$(STAGE_MAKE) eco880-handoff
+
+handoff-database:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(SIGNOFF_MAKE) handoff-files handoff-sdc handoff-views
 	@missing=""; \
