@@ -1,7 +1,7 @@
 Run r08: grid, clock tree, placement and repair changes for closure
 ====================================================================
 
-Run r08 is the first full run with the closure changes of commit ``946037b`` on the frozen RTL ``c5aa8fd``.
+Run r08 is the first full run with the closure changes of commit ``3f9926e`` on the frozen RTL ``c5aa8fd``.
 It starts from the synthesized netlist of run r07 (99,230 cells, 16,143 flops), whose synthesis scripts are unchanged, and was run as ``FLOW_VARIANT=r08`` beside r07 so that each stage could be compared on the same netlist.
 The four changes are below, each with the run or report that chose it.
 

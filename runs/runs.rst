@@ -81,7 +81,7 @@ A record of each run that decided something is beside this table.
      - 108,959 (8,229 hold buffers)
      - 15,303
    * - r08
-     - ``c5aa8fd``, synthesis of r07, flow of ``946037b``
+     - ``c5aa8fd``, synthesis of r07, flow of ``3f9926e``
      - GDS without the post-route repair; whole sign-off run, SIGNOFF FAIL (electrical: 1 pin 0.2 ps over the slew limit)
      - +34.4 (sign-off, SS)
      - 0

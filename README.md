@@ -9,7 +9,7 @@ It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for
 
 Neither database is **signed off**.
 The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
-Run r08 (flow of `946037b`) routed it with no router marker in 2 h 09 min, and its whole sign-off run ended in SIGNOFF FAIL with 25 checks passed (runs/r08_closure_flow.rst).
+Run r08 (flow of `3f9926e`) routed it with no router marker in 2 h 09 min, and its whole sign-off run ended in SIGNOFF FAIL with 25 checks passed (runs/r08_closure_flow.rst).
 Its only miss is one pin 0.2 ps over the slew limit; the other two failed checks, drc and rtl, failed only because their pending rows had nothing left under them, and the rows are removed.
 That database was signed off without its post-route repair, whose route is the next step; `make signoff` has not yet run as one command.
 The 880 MHz database has not been built: run r08's routed database already meets 880 MHz setup (+17.1 ps at SS), so the first ECO round has no setup path to repair.
@@ -17,7 +17,7 @@ What stays open stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures of the 850 MHz database are from the whole sign-off run on run r08 (database of `946037b`, sign-off configuration unchanged since `112774b`), unless the row names another run.
+Figures of the 850 MHz database are from the whole sign-off run on run r08 (database of `3f9926e`, sign-off configuration unchanged since `112774b`), unless the row names another run.
 The 880 MHz column is the same routed database timed with the 880 MHz constraints (`make eco880 ECO880_FROZEN_VARIANT=r08`, the project's own timing in `eco/timing.tcl`), since no round has changed it yet.
 
 | Target | Specification | 850 MHz database (run r08) | 880 MHz (run r08 timed at 1136.36 ps) |
