@@ -117,9 +117,10 @@ from = ["u_ahb.trace_id", "u_ahb.sync_interval"]
 to = ["u_config_sync.trace_id", "u_config_sync.sync_interval"]
 reason = "The register file answers ERROR to a TRACE_ID or SYNC_INTERVAL write while any stream runs. config_sync loads its copies only while all eight synchronized enables are 0, so they hold from the first enable on."
 
+# Run the workload at the 880 MHz period, so that its activity and power are those of this database
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=1.13636"
 
 # 880 MHz core clock
 # The locked clock entry allows periods up to 850 MHz, so the ECO target stands here.
