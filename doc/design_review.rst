@@ -104,7 +104,7 @@ The results of those runs are in the run records (Runs).
 Implementation review
 ---------------------
 
-The routed runs r05 to r07 were reviewed against the plan.
+The routed runs r05 to r07 were reviewed against the plan, and the changes were judged on runs r08 and r09.
 Each row gives the finding, the run or report that settled it and what changed.
 
 .. list-table::
@@ -141,5 +141,5 @@ Each row gives the finding, the run or report that settled it and what changed.
      - r03 record, commit ``112774b`` (29 of 30)
    * - P7
      - ``make signoff`` took about 8 hours before the 880 MHz rounds, dominated by the detailed route (3.9 hours at 40 GB) and a post-route repair that routed 1,367 nets again.
-     - The grid, placement and global-route changes above cut the route to 2 h 09 min (37.5 GB), and the post-route repair now changes only what sign-off would fail. The release run builds both databases in one ``make signoff``, which records each step's time and peak memory; its steps still run in sequence.
-     - r08 (stage times in its record)
+     - The grid, placement and global-route changes above cut the route to 2 h 09 min (37.5 GB) with other runs beside it, and the post-route repair now changes only what sign-off would fail. The release run builds both databases in one ``make signoff``, which records each step's time and peak memory, and runs the two sign-offs and the views side by side once the 850 MHz database is built. From a clean checkout it took 193 minutes, 139 of them for the 850 MHz stages and 62 for the detailed route alone.
+     - r08 (stage times in its record), r09 (``make signoff`` of ``380d9d8``)

@@ -13,20 +13,16 @@ The SoC carries two copies, and each copy has its own pins, its own scan chains 
      - Value
      - Run
    * - Die
-     - 276.48 x 140.40 um
-     - r06, the routed database that the present hand-off views come from
-   * - Die, corrected outline
      - 280.80 x 140.40 um
-     - r07, placed only
+     - r10, both databases
    * - Core
-     - 272.16 x 136.08 um, in both
-     - r06 and r07
+     - 272.16 x 136.08 um
+     - r10
    * - Cells
-     - 109,344 (15,205 um2)
-     - r06
+     - 105,929 (15,083 um2)
+     - r10, both databases
 
-The corrected outline adds 2.16 um to the east and west margins and makes the die 2:1 like the core.
-The database that goes to sign-off is built on it, and its own figures will replace those below that name run r06.
+Run r10 is the ``make signoff`` of release 1.0, which built both databases that you receive.
 
 Ports and pins
 --------------
@@ -187,15 +183,15 @@ The floorplan script places them by interface, each group next to the logic that
    * - Group
      - Pins
      - Pitch
-     - Place in run r06 (pin centres in die coordinates)
+     - Place in run r10 (pin centres in die coordinates)
    * - Tap ``t``, AR then AW fields
      - 156 per tap
      - 0.192 um
-     - south edge, under context column ``t``, from x = 3.756 um (tap 0) to x = 132.348 um (tap 3)
+     - south edge, under context column ``t``, from x = 5.916 um (tap 0) to x = 134.508 um (tap 3)
    * - ATB master
      - 144
      - 0.432 um
-     - east edge, below the trace buffer, from y = 4.764 um to y = 66.540 um, with ``atb_data[63:0]`` at the south end, the control pins in the middle and ``atb_data[127:64]`` at the north end
+     - east edge (x = 280.68 um), below the trace buffer, from y = 4.764 um to y = 66.540 um, with ``atb_data[63:0]`` at the south end, the control pins in the middle and ``atb_data[127:64]`` at the north end
    * - ``scan_in`` and ``scan_out`` of chains ``4t`` to ``4t + 3``
      - 8 per channel
      - 1.728 um
@@ -203,11 +199,9 @@ The floorplan script places them by interface, each group next to the logic that
    * - ``clk``, ``rst_n``, ``scan_en``, ``hclk``, ``hresetn``, then the AHB-Lite pins
      - 98
      - 1.344 um
-     - north edge, over the packer region, from x = 134.796 um to x = 265.164 um
+     - north edge, over the packer region, from x = 136.956 um to x = 267.324 um
 
-On the corrected outline of run r07 every pin keeps its order, layer and pitch.
-The south and north pins move 2.16 um east, and the ATB pins move with the east edge to x = 280.80 um.
-The abstract of the database that you receive gives the exact positions.
+The 880 MHz database has the same pins, and its abstract gives the exact positions.
 
 Clocks and port budgets
 -----------------------
@@ -228,7 +222,7 @@ You set it with ``CORE_PERIOD_PS`` (or the Tcl variable ``core_period_ps``) befo
      - 8 ps
    * - ``clk``, 880 MHz database
      - 1136.36 ps
-     - 34.1 ps (3%)
+     - 35.3 ps, the specification's minimum (3% would be 34.1 ps)
      - 8 ps
    * - ``hclk`` (250 MHz)
      - 4000 ps
@@ -273,7 +267,7 @@ Clock latency
 ~~~~~~~~~~~~~
 
 Every port delay counts from the mean arrival of its clock at the block's port registers, not from the clock pin.
-At SS in run r06 that mean was 326.6 ps after the ``clk`` pin, and 223.8 ps after the ``hclk`` pin.
+At SS in run r10 that mean was 317.4 ps after the ``clk`` pin, and 219.7 ps after the ``hclk`` pin.
 The top must clock the registers on the far side of each interface at that same time.
 Build the top-level tree with the block's clock pins as sinks that carry these insertion delays, so that the interconnect's tap flops, the repeater flops of the ATB path and the debug fabric's AHB flops are balanced against the block's port registers.
 Any difference between the two arrivals is gained in one direction and lost in the other.
@@ -289,33 +283,28 @@ One clocked late leaves less setup time on the inputs and less hold margin on th
      - FF
      - Run
    * - ``clk``, mean arrival from the pin
-     - 326.6 ps
-     - 240.3 ps
-     - 192.5 ps
-     - r06, sign-off ``clocks``
-   * - ``clk``, worst register from the mean (limit 58.8 ps)
-     - 28.6 ps
-     - 26.2 ps
+     - 317.4 ps
+     - 232.7 ps
+     - 185.8 ps
+     - r10, sign-off ``clocks``
+   * - ``clk``, worst register from the mean (limit 58.8 ps, 56.8 ps at 880 MHz)
      - 25.4 ps
-     - r06
+     - 19.2 ps
+     - 16.5 ps
+     - r10
    * - ``hclk``, mean arrival from the pin
-     - 223.8 ps
-     - 166.2 ps
-     - 134.9 ps
-     - r06
+     - 219.7 ps
+     - 163.8 ps
+     - 133.1 ps
+     - r10
    * - ``hclk``, worst register from the mean (limit 200 ps)
-     - 34.2 ps
-     - 31.5 ps
-     - 29.7 ps
-     - r06
-   * - All of the above, 880 MHz database
-     - filled from its run
-     - filled from its run
-     - filled from its run
-     - not built
+     - 23.6 ps
+     - 21.2 ps
+     - 19.8 ps
+     - r10
 
+The 880 MHz database has the same tree and the same arrivals, which its own sign-off read in run r10.
 The ``shift`` mode has the same arrivals, since it uses the same tree.
-The clock tree is frozen for the 880 MHz ECO, but its arrivals are still taken from that run's own sign-off.
 The project's constraints find that reference pin through a helper of the sign-off command. The hand-off constraints are written back from the routed database with the pin resolved (``-reference_pin``), so they need no helper.
 
 Resets
@@ -353,11 +342,11 @@ The test enable of each stream clock gate is ``scan_en``, which opens the gate f
 In functional operation ``scan_en`` must be held at 0, and ``scan_out`` carries no functional data.
 
 ASAP7's scan flop (``SDFH``) has only an inverted output, and a chain with an odd number of flops inverts.
-The flow records the chains in ``build/flow/scan/chains.txt`` when it places the design, with a ``chain INDEX CLOCK LENGTH INVERTING`` line for each chain followed by its flops in order from ``scan_in``.
+The flow records the chains in ``build/flow/scan/VARIANT/chains.txt`` when it places the design, with a ``chain INDEX CLOCK LENGTH INVERTING`` line for each chain followed by its flops in order from ``scan_in``.
 ``make handoff`` does not copy that file, and each placement rewrites it.
 Take it from the run that built the database you receive.
 
-.. list-table:: Chains in the chain file of run r07 (placement, 15,939 flops)
+.. list-table:: Chains of run r10 (15,939 flops, both databases)
    :header-rows: 1
 
    * - Chains
@@ -377,17 +366,14 @@ Take it from the run that built the database you receive.
      - 978
      - no
 
-The routed database of runs r05 and r06, which the present hand-off views come from, holds 15,711 flops.
-Its chains 0 to 6 have 983 flops and invert, chains 7 to 13 have 982 and don't, and chains 14 and 15 have 978 on ``hclk`` and don't, as the scan shift check read them on run r05.
-The ECO of run r06 added no flop, and the scan shift through all 16 chains passed on its final database.
+The scan shift check passed through all 16 chains of both final databases in run r10.
 
 Supplies and layers
 -------------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, and its pins are the M9 straps of its grid.
-The straps are 0.8 um wide, 0.55 um apart and run north to south over the full core height (y = 2.151 um to 138.249 um in run r06, which has 100 ``VDD`` and 101 ``VSS`` straps).
-Their pitch for each net is ``PDN_STRAP_PITCH`` in the design's flow configuration (``flow/config.mk``): 2.7 um in runs r05 to r07 and 5.4 um from run r08 on.
-The abstract of the database that you receive gives the strap count and pitch.
+The straps are 0.8 um wide, 0.55 um apart and run north to south over the full core height (y = 2.151 um to 138.249 um in run r10, which has 50 ``VDD`` and 51 ``VSS`` straps).
+Their pitch for each net is 5.4 um (``PDN_STRAP_PITCH`` in ``flow/config.mk``).
 The drop figures assume that each strap is held at its supply, and your grid must connect to all of them.
 
 Signals inside the block use M1 to M7.
@@ -397,8 +383,9 @@ The abstract obstructs M1 to M9 over the whole block, and top-level wires go aro
 Hand-off views
 --------------
 
-``make handoff`` writes the views of a routed database into ``build/handoff/VARIANT`` (select the database with ``FLOW_VARIANT``, ``base`` by default), and ``make eco880-handoff`` those of the 880 MHz database into ``build/handoff/eco880``.
-The present set was written from run r06's database with ``make handoff FLOW_VARIANT=eco`` (14.2 minutes).
+``make handoff`` writes the views of the 850 MHz database into ``build/handoff/base`` and those of the 880 MHz database into ``build/handoff/eco880``.
+``make handoff-database FLOW_VARIANT=NAME`` writes those of one variant.
+In run r10 each set took about 6 minutes.
 
 .. list-table:: Views of the 850 MHz database
    :header-rows: 1
@@ -430,11 +417,11 @@ The timing models are written in ``func`` mode only, with propagated clocks on t
 880 MHz database
 ~~~~~~~~~~~~~~~~
 
-The 880 MHz database is made by timing ECO rounds on the routed 850 MHz database and has not been built yet.
-Its views will go to ``build/handoff/eco880/``, with the same files and corners, and its ``func.sdc`` and timing models come from the 880 MHz functional constraints (1136.36 ps, setup uncertainty 35.3 ps).
-It also carries the change list of each ECO round with its instance counts.
+The 880 MHz database is made by timing ECO rounds on a copy of the routed 850 MHz database.
+In run r10 the only round touched no instance, since the 850 MHz database already met 880 MHz (setup +16.9 ps at SS), so its layout and netlist are those of the 850 MHz database.
+Its views in ``build/handoff/eco880/`` have the same files and corners, and its ``func.sdc`` and timing models come from the 880 MHz functional constraints (1136.36 ps, setup uncertainty 35.3 ps).
+The change list of each round is in ``eco/roundN_changes.txt`` with its instance counts.
 Netlist function, clock tree, macro placement and pins are frozen for the ECO, and the pin tables above hold for it.
-Its figures will be filled in from its run.
 
 Estimates
 ---------
@@ -449,14 +436,14 @@ Every figure that rests on it is an estimate.
      - Value
      - Run
    * - Setup and hold into and out of the SRAMs
-     - within the worst slack of the whole design (setup +15.6 ps at SS, hold +21.7 ps at SS and +4.3 ps at FF)
-     - r06
+     - within the worst slack of the whole design (setup +33.9 ps at SS at 850 MHz and +16.9 ps at 880 MHz, hold +18.9 ps at SS and +1.4 ps at FF)
+     - r10
    * - Power, ``func`` at TT during the sustained workload
-     - 92.1 mW, of which 61.7 mW in the 18 SRAMs
-     - r06
+     - 92.4 mW at 850 MHz, of which 61.7 mW in the 18 SRAMs; 95.2 mW at 880 MHz, of which 63.6 mW in the SRAMs
+     - r10
    * - Static IR drop with ideal supplies on the M9 pins
-     - 0.50% on ``VDD``, 0.47% on ``VSS``
-     - r06
+     - 0.93% on ``VDD`` and 0.91% on ``VSS`` at 850 MHz; 0.96% and 0.94% at 880 MHz
+     - r10
 
 The SRAM power is the Liberty's (about 4.7 mW a macro at full rate and 850 MHz), not the 1.5 mW that the specification assumes, and the grid is sized for it.
 
@@ -469,4 +456,4 @@ What the top level provides
 * A clock tree that matches the mean clock arrival at the block's port registers (Clock latency), for both ``clk`` and ``hclk``.
 * ``rst_n`` low for at least 8 ``clk`` cycles and ``hresetn`` low for at least 4 ``hclk`` cycles, with the clocks running.
 * ``scan_en`` held at 0 in functional operation, and both resets held high during the shift.
-* A supply connection to every M9 strap. The top's drop to those pins adds to the block's, and the two together must stay within the specification's 2% per rail, which leaves 1.50% on ``VDD`` and 1.53% on ``VSS`` for the top on the estimates of run r06.
+* A supply connection to every M9 strap. The top's drop to those pins adds to the block's, and the two together must stay within the specification's 2% per rail, which leaves 1.04% on ``VDD`` and 1.06% on ``VSS`` for the top at 880 MHz on the estimates of run r10.

@@ -5,7 +5,7 @@ Each row is one run of the flow on the whole design at 850 MHz.
 Run r03, the bench, coverage and mutant checks, has a record of its own.
 Slack is the worst setup slack of ``clk`` at SS with placement parasitics and ideal clocks unless the stage says otherwise.
 A record of each run that decided something is beside this table.
-``runs/signoff.csv`` holds the figures of the last sign-off run made with ``--record``, written by the sign-off command.
+``runs/signoff.csv`` holds the figures of the last sign-off run of each configuration made with ``--record`` (run r10 for both), written by the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +90,23 @@ A record of each run that decided something is beside this table.
      - 0 router markers after pass 6 (33,276 after pass 0); sign-off drc with no judged marker
      - 105,922 (5,109 hold buffers)
      - 15,082
+   * - r09
+     - ``c5aa8fd``, ``make signoff`` from a clean checkout of ``380d9d8``
+     - both databases and their views; 850 MHz SIGNOFF PASS; 880 MHz SIGNOFF FAIL on power and ir (workload at the 850 MHz period)
+     - +33.9 (sign-off, SS); +16.9 at 880 MHz
+     - 0
+     - +18.9 SS, +1.4 FF (sign-off)
+     - 0
+     - 0 router markers (33,276 after pass 0); sign-off drc with no judged marker
+     - 105,929 (5,109 hold buffers)
+     - 15,083
+   * - r10
+     - ``c5aa8fd``, ``make signoff`` from a clean checkout of ``4892762`` (release 1.0)
+     - both databases and their views; SIGNOFF PASS at 850 MHz and at 880 MHz
+     - +33.9 (sign-off, SS); +16.9 at 880 MHz
+     - 0
+     - +18.9 SS, +1.4 FF (sign-off)
+     - 0
+     - 0 router markers (33,276 after pass 0); sign-off drc with no judged marker
+     - 105,929 (5,109 hold buffers)
+     - 15,083
