@@ -20,6 +20,11 @@ create_clock -name hclk -period $ahb_period_ps [get_ports hclk]
 set_clock_uncertainty -setup [expr {0.03 * $ahb_period_ps}] [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# Clock path slew
+# 60 ps is the clock pin slew that sign-off allows. The limit covers every pin of both
+# trees, buffers and clock gates included, and make signoff measures it at each corner.
+set_max_transition -clock_path 60 [get_clocks {clk hclk}]
+
 # Scan enable
 if {![info exists scan_paths_timed] || !$scan_paths_timed} {
   # scan_en is held low in functional operation.

@@ -8,6 +8,7 @@ create_clock -name clk -period $shift_period_ps [get_ports clk]
 create_clock -name hclk -period $shift_period_ps [get_ports hclk]
 set_clock_uncertainty -setup [expr {0.03 * $shift_period_ps}] [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+set_max_transition -clock_path 60 [get_clocks {clk hclk}]
 
 # Scan enable and resets
 # scan_en is held high for the whole shift.

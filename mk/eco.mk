@@ -161,7 +161,8 @@ ECO880_FROZEN_DIR = build/flow/results/asap7/trace_compressor/$(ECO880_FROZEN_VA
 eco880-signoff-only:
 	$(MAKE) --no-print-directory -f $(ECO880_ROOT)/mk/signoff.mk signoff-only FLOW_VARIANT=$(ECO880_VARIANT) \
 	  SIGNOFF_CONFIG=$(ECO880_CONFIG) SIGNOFF_OUT=$(ECO880_SIGNOFF_OUT) SIGNOFF_ARGS="-D frozen=$(ECO880_FROZEN_DIR) $(ECO880_SIGNOFF_ARGS)" \
-	  FINAL_CHAINS=$(FLOW_WORK)/scan/$(ECO880_FROZEN_VARIANT)/chains.txt FINAL_CHECK_ARGS="--frozen $(ECO880_FROZEN)"
+	  FINAL_CHAINS=$(FLOW_WORK)/scan/$(ECO880_FROZEN_VARIANT)/chains_cts.txt FINAL_CHECK_ARGS="--frozen $(ECO880_FROZEN)" \
+	  HANDOFF_FUNC_SDC=$(ECO880_SDC) HANDOFF_VT="$(ECO880_VT)"
 
 # Hand-off views of the 880 MHz database, timed with its own constraints
 eco880-handoff:

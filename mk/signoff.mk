@@ -9,6 +9,7 @@ include $(SIGNOFF_ROOT)/mk/checks.mk
 endif
 
 SIGNOFF ?= signoff
+PYTHON ?= python3
 SIGNOFF_CONFIG = $(SIGNOFF_ROOT)/signoff/trace_compressor.toml
 SIGNOFF_OUT ?= $(SIGNOFF_ROOT)/build/signoff/trace_compressor_$(FLOW_VARIANT)
 SIGNOFF_LOG ?= $(SIGNOFF_ROOT)/build/signoff/trace_compressor_$(FLOW_VARIANT).log
@@ -21,7 +22,7 @@ STAGE_MAKE = $(MAKE) --no-print-directory -C $(SIGNOFF_ROOT) -f Makefile
 SIGNOFF_TIMES = $(SIGNOFF_ROOT)/build/signoff/steps_$(FLOW_VARIANT).txt
 TIMED = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f "%C: %e s, %M kB peak"
 
-.PHONY: signoff signoff-stages signoff-chain-850 signoff-chain-880 signoff-chain-views signoff-only final-checks final-check final-check-cases handoff handoff-database handoff-files handoff-sdc handoff-views
+.PHONY: hold-buffers hold-buffers-case clock-tree clock-tree-cases clock-tree-case signoff signoff-stages signoff-chain-850 signoff-chain-880 signoff-chain-views signoff-only final-checks final-check final-check-cases handoff handoff-database handoff-files handoff-sdc handoff-views
 
 # Release run: both databases, the sign-off of each and their hand-off views
 # The 850 MHz database is built first. Then three chains run side by side, since no
@@ -102,10 +103,10 @@ signoff-only:
 # Final layout checks
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-FINAL_CHAINS ?= $(FLOW_WORK)/scan/$(FLOW_VARIANT)/chains.txt
+FINAL_CHAINS ?= $(FLOW_WORK)/scan/$(FLOW_VARIANT)/chains_cts.txt
 FINAL_CHECK_ARGS ?=
 FINAL_CHECKS_WORK ?= $(CHECKS_WORK)/final_layout_$(FLOW_VARIANT)
-FINAL_CHECK_STEPS ?= final-check final-check-cases four-state-final scan-shift scan-shift-cases
+FINAL_CHECK_STEPS ?= final-check final-check-cases four-state-final scan-shift scan-shift-cases hold-buffers hold-buffers-case clock-tree clock-tree-cases
 FINAL_SOURCES = FOUR_STATE_FINAL=$(FINAL_NETLIST) SCAN_DATABASE=$(FINAL_ODB) SCAN_CHAINS=$(FINAL_CHAINS)
 CHECK_FINAL = openroad -python -exit -no_splash -threads 1 $(SIGNOFF_ROOT)/scripts/check_final.py
 FINAL_CASES = slvt_over_cap die_equal_margins signal_on_m8 supply_strap_m7 macro_moved
@@ -146,6 +147,90 @@ final-check-cases:
 	  grep "^check_final: FAIL $$expected:" $$log; \
 	  echo "check_final: case $$case failed on $$expected, as it must"; \
 	done
+
+# Cell, tree and hold buffer counts, and the bad summary, which must fail on the hold buffers alone
+COUNT_CELLS = openroad -python -exit -no_splash -threads 1 $(SIGNOFF_ROOT)/scripts/count_cells.py
+HOLD_BUFFER_LIMIT = 2550
+HOLD_CASE = $(SIGNOFF_ROOT)/tests/cases/cell_counts_hold_over_limit.txt
+
+hold-buffers:
+	@mkdir -p $(FINAL_CHECKS_WORK)
+	$(COUNT_CELLS) $(FINAL_ODB) --hold-limit $(HOLD_BUFFER_LIMIT) --write-summary $(FINAL_CHECKS_WORK)/cell_counts.txt
+
+hold-buffers-case:
+	@mkdir -p $(FINAL_CHECKS_WORK)
+	@if $(COUNT_CELLS) --summary $(HOLD_CASE) --hold-limit $(HOLD_BUFFER_LIMIT) > $(FINAL_CHECKS_WORK)/hold_case.log 2>&1; then \
+	  cat $(FINAL_CHECKS_WORK)/hold_case.log; echo "count_cells: the bad case passed"; exit 1; \
+	fi
+	@if [ "$$(grep -c '^count_cells: FAIL ' $(FINAL_CHECKS_WORK)/hold_case.log)" = 1 ] && grep -q '^count_cells: FAIL hold buffers ' $(FINAL_CHECKS_WORK)/hold_case.log; then \
+	  grep '^count_cells: FAIL ' $(FINAL_CHECKS_WORK)/hold_case.log; echo "count_cells: the bad case failed on the hold buffers, as it must"; \
+	else \
+	  cat $(FINAL_CHECKS_WORK)/hold_case.log; echo "count_cells: the bad case did not fail on the hold buffers alone"; exit 1; \
+	fi
+
+# Clock tree skew and slew, one session a corner and mode, all six side by side
+# The sessions read the mode constraints of the hand-off views, with the clock path slew
+# limit that they set, and scripts/check_clock_tree.py judges them together.
+CLOCK_STAGE ?= 6_final
+CLOCK_PARASITICS ?= spef
+CLOCK_WORK ?= $(CHECKS_WORK)/clock_tree_$(FLOW_VARIANT)
+CLOCK_CORNERS ?= slow typical fast
+CLOCK_MODES ?= func shift
+CLOCK_SKEW_LIMIT_PS = 50
+CLOCK_SLEW_LIMIT_PS = 60
+CLOCK_CORES ?= 2
+CHECK_CLOCK = $(PYTHON) $(SIGNOFF_ROOT)/scripts/check_clock_tree.py
+CLOCK_CASES = late_leaf weak_leaf
+
+# $(1) report folder, $(2) corners, $(3) modes, $(4) case script or empty
+define clock_sessions
+	@mkdir -p $(1); rm -f $(1)/$(CLOCK_STAGE)_*.txt; \
+	pids=""; \
+	for corner in $(2); do \
+	  for mode in $(3); do \
+	    sdc=$$(test $$mode = func && echo $(HANDOFF_FUNC_SDC) || echo $(HANDOFF_SHIFT_SDC)); \
+	    echo "clock_tree: $(CLOCK_STAGE) of $(FLOW_VARIANT) in $$mode at $$corner"; \
+	    $(HANDOFF_ORFS) run RUN_SCRIPT=$(SIGNOFF_ROOT)/scripts/clock_tree_report.tcl \
+	      RUN_LOG_NAME_STEM=clock_tree_$(notdir $(1))_$${corner}_$$mode \
+	      CORNERS=$$corner NUM_CORES=$(CLOCK_CORES) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$$mode \
+	      CLOCK_MODE_SDC=$$sdc CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_CASE=$(4) \
+	      CLOCK_REPORT=$(1)/$(CLOCK_STAGE)_$${corner}_$$mode.txt > /dev/null 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status = 0 || echo "clock_tree: a session failed, see $(FLOW_LOGS)/clock_tree_$(notdir $(1))_*.log"
+endef
+
+clock-tree:
+	$(call clock_sessions,$(CLOCK_WORK),$(CLOCK_CORNERS),$(CLOCK_MODES),)
+	$(CHECK_CLOCK) $(CLOCK_WORK) --stage $(CLOCK_STAGE) --corners $$(echo $(CLOCK_CORNERS) | tr ' ' ,) \
+	  --modes $$(echo $(CLOCK_MODES) | tr ' ' ,) --skew-limit $(CLOCK_SKEW_LIMIT_PS) --slew-limit $(CLOCK_SLEW_LIMIT_PS) \
+	  --summary $(CLOCK_WORK)/summary.txt
+
+# Run every bad tree at the slow corner in func, each of which must fail on the figure that its second line names, and on no other
+# The limits rise to the figures of make clock-tree's own report where the database misses them.
+clock-tree-cases:
+	@for case in $(CLOCK_CASES); do \
+	  script=$(SIGNOFF_ROOT)/tests/cases/clock_tree_$$case.tcl; \
+	  expected=$$(sed -n 's/^# fails: //p' $$script); \
+	  folder=$(CLOCK_WORK)_case_$$case; \
+	  log=$$folder.log; \
+	  $(SIGNOFF_MAKE) clock-tree-case CLOCK_CASE_SCRIPT=$$script CLOCK_CASE_FOLDER=$$folder > $$log 2>&1; \
+	  if $(CHECK_CLOCK) $$folder --stage $(CLOCK_STAGE) --corners slow --modes func --skew-limit $(CLOCK_SKEW_LIMIT_PS) \
+	       --slew-limit $(CLOCK_SLEW_LIMIT_PS) --base $(CLOCK_WORK)/$(CLOCK_STAGE)_slow_func.txt >> $$log 2>&1; then \
+	    cat $$log; echo "check_clock_tree: case $$case passed, a failure was expected"; exit 1; \
+	  fi; \
+	  if [ -z "$$expected" ] || [ "$$(grep -c '^check_clock_tree: FAIL ' $$log)" != 1 ] || \
+	     ! grep -q "^check_clock_tree: FAIL $$expected" $$log; then \
+	    cat $$log; echo "check_clock_tree: case $$case did not fail on '$$expected' alone"; exit 1; \
+	  fi; \
+	  grep "^check_clock_tree: FAIL " $$log; \
+	  echo "check_clock_tree: case $$case failed on $$expected, as it must"; \
+	done
+
+clock-tree-case:
+	$(call clock_sessions,$(CLOCK_CASE_FOLDER),slow,func,$(CLOCK_CASE_SCRIPT))
 
 # Hand-off views
 # Each database has a folder of its own, and the functional constraints are chosen with
