@@ -46,6 +46,8 @@ export HOLD_SLACK_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan/$(FLOW_VARIANT)/chains.txt
+# The clock tree stage orders each chain again by clock leaf into this file.
+export SCAN_ORDER_FILE = $(WORK_HOME)/scan/$(FLOW_VARIANT)/chains_cts.txt
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L A Y
 
 # Run time

@@ -97,7 +97,7 @@ estimate_parasitics -placement
 # delay of the two buffers, arrives SRAM_CLOCK_LEAD_PS before the mean clock of the
 # registers that feed the SRAM. That delay is measured once with a first choice and the
 # choice is then made again.
-set sram_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD_PS)] ? $::env(SRAM_CLOCK_LEAD_PS) : 20.0}]
+set sram_lead $::env(SRAM_CLOCK_LEAD_PS)
 set distance_weight 0.2
 array set macro_pins {}
 foreach entry $::sram_clock_pins {
@@ -268,6 +268,13 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 946 "cts_repair: $moved registers moved from branch nets to leaf buffers"
+
+# Repair the clock slew and balance the leaves
+source $::env(FLOW_ROOT)/flow/clock_repair.tcl
+
+# Order the scan chains by clock leaf
+estimate_parasitics -placement
+source $::env(FLOW_ROOT)/flow/scan_reorder.tcl
 
 # Read the constraints again against the built tree
 # at_mean_arrival now returns a reference pin at the mean register arrival.

@@ -93,3 +93,4 @@ postroute-report:
 final-report:
 	$(call backend_report,6_final,spef)
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/final_image.tcl RUN_LOG_NAME_STEM=6_image IMAGE_FILE=$(FLOW_WORK)/routed.png
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/unit_image.py RUN_LOG_NAME_STEM=6_unit_image IMAGE_STAGE=6_final IMAGE_FILE=$(FLOW_WORK)/units.png

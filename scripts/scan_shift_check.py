@@ -15,7 +15,7 @@ TESTBENCH = ROOT / "tests" / "scan_shift_tb.sv"
 SRAM_MODEL = ROOT / "tb" / "models" / "fakeregfile_128x64.sv"
 RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "trace_compressor" / "base"
 DATABASES = ("6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb")
-CHAIN_FILE = ROOT / "build" / "flow" / "scan" / "base" / "chains.txt"
+CHAIN_FOLDER = ROOT / "build" / "flow" / "scan" / "base"
 CASES = ROOT / "tests" / "cases"
 CHAINS = 16
 MARGIN = 64
@@ -272,7 +272,7 @@ def main():
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--database", type=Path, help="placed or routed OpenROAD database")
     source.add_argument("--netlist", type=Path, help="stitched gate-level netlist")
-    parser.add_argument("--chains", type=Path, default=CHAIN_FILE, help="scan chain file written by the flow")
+    parser.add_argument("--chains", type=Path, help="scan chain file written by the flow")
     parser.add_argument("--case", help="break the netlist copy as tests/cases/scan_shift_CASE.txt says")
     parser.add_argument("--out", type=Path, help="work folder (default build/checks/scan_shift/final, or the case name)")
     parser.add_argument("--timeout", type=int, default=3600, help="limit for each tool in seconds")
@@ -323,6 +323,10 @@ def main():
             log(f"chain {chain['index']}: {chain['problem']}")
 
     # Read the flow's record of the chains
+    # The clock tree stage orders the chains again, so only a placed database has the placement's order.
+    if args.chains is None:
+        placed = not args.netlist and database.name == "3_place.odb"
+        args.chains = CHAIN_FOLDER / ("chains.txt" if placed else "chains_cts.txt")
     recorded = None
     if args.chains.exists():
         recorded = read_chain_file(args.chains)
