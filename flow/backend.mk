@@ -7,13 +7,9 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_repair.tcl
 # Each SRAM is clocked this much ahead of the mean of the registers that feed it.
 export SRAM_CLOCK_LEAD_PS = 20
-# Clock net repair after the tree (flow/clock_repair.tcl)
-# The slew target leaves 15 ps of the SDC's 60 ps for the routed wires. Registers are
-# balanced into a window of this half width around their clock's median latency, by
-# moving them to leaves within the given distance and sizing the leaf drivers.
+# Clock slew repair after the tree (flow/clock_repair.tcl)
+# The target leaves 15 ps of the SDC's 60 ps for the routed wires.
 export CLOCK_SLEW_TARGET_PS = 45
-export CLOCK_SKEW_WINDOW_PS = 20
-export CLOCK_MOVE_DISTANCE_UM = 25
 # Timing repair after the tree runs in POST_CTS_TCL, once the port delays follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 

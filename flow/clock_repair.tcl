@@ -1,10 +1,8 @@
-# Clock slew and skew repair
+# Clock slew repair
 
-# The tree builder leaves its branch buffers where its topology puts them, some far from
-# their loads, and times nothing against the clock path slew limit of the SDC. Each
-# clock net whose load pins exceed CLOCK_SLEW_TARGET_PS at the slow corner is repaired,
-# then the leaves are sized to bring their registers' latencies together. The target
-# sits below the SDC's 60 ps, because routed wires are slower than the estimate.
+# The tree builder times nothing against the SDC's clock path slew limit, so each clock
+# net over CLOCK_SLEW_TARGET_PS at the slow corner is repaired here. The target sits below
+# the SDC's 60 ps because routed wires are slower than the estimate.
 # ORFS sources this file inside a procedure, so the settings that procedures share are global.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -12,7 +10,6 @@ set ::clock_slew_target $::env(CLOCK_SLEW_TARGET_PS)
 set ::clock_slew_limit 60.0
 set ::clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set ::clock_repeater BUFx16f_ASAP7_75t_L
-set buffer_sizes $::clock_buffer_sizes
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -32,14 +29,10 @@ proc clock_pin_slew {iterm} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
+# Late arrival, which is the slow corner's where both corners are loaded
+# The early arrival would come from the fast corner.
 proc clock_latency {iterm} {
-  set pin [clock_pin $iterm]
-  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-}
-
-proc is_register {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+  return [get_property [clock_pin $iterm] arrival_max_rise]
 }
 
 proc load_centre {loads} {
@@ -279,202 +272,4 @@ proc repair_clock_slew {block label pass_limit} {
 }
 
 repair_clock_slew $block a 8
-
-# Collect the leaf nets with their registers and latency
-proc leaf_nets {block} {
-  set leaves {}
-  foreach net [clock_nets $block] {
-    set registers {}
-    foreach iterm [$net getITerms] {
-      if {[is_register $iterm]} {
-        lappend registers $iterm
-      }
-    }
-    if {[llength $registers] == 0 || [clock_driver $net] eq "NULL"} {
-      continue
-    }
-    set sum 0.0
-    foreach iterm $registers {
-      set sum [expr {$sum + [clock_latency $iterm]}]
-    }
-    lappend leaves [list $net [clock_branch $net] $registers [expr {$sum / [llength $registers]}]]
-  }
-  return $leaves
-}
-
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-# Balance the register latencies of each clock
-# A register outside the window around its clock's median moves to the nearest leaf of
-# its own branch that lies inside it, and a late leaf moves to an earlier net of its
-# branch within 60 um. A leaf that stays early gets a slower driver, or a
-# delay buffer ahead of it at the smallest size, and a leaf that stays late a faster one.
-set window $::env(CLOCK_SKEW_WINDOW_PS)
-set move_distance [expr {$::env(CLOCK_MOVE_DISTANCE_UM) * [$block getDbUnitsPerMicron]}]
-set leaf_limit 24
-set hung 0
-set moved 0
-set slowed 0
-set hastened 0
-set delays 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-  estimate_parasitics -placement
-  set leaves [leaf_nets $block]
-  array unset latencies
-  foreach leaf $leaves {
-    lassign $leaf net branch registers mean
-    set clock [expr {[string match *hclk* $branch] ? "hclk" : "clk"}]
-    foreach iterm $registers {
-      lappend latencies($clock) [clock_latency $iterm]
-    }
-  }
-  set changes 0
-  foreach clock [array names latencies] {
-    set centre [median $latencies($clock)]
-    set low [expr {$centre - $window}]
-    set high [expr {$centre + $window}]
-    utl::info FLW 1150 [format "clock_repair: balance pass %d, %s median %.1f ps, window %.1f to %.1f ps, %d registers from %.1f to %.1f ps" \
-      $pass $clock $centre $low $high [llength $latencies($clock)] [tcl::mathfunc::min {*}$latencies($clock)] [tcl::mathfunc::max {*}$latencies($clock)]]
-
-    # Find the leaves inside the window
-    array unset inside
-    array unset count
-    foreach leaf $leaves {
-      lassign $leaf net branch registers mean
-      if {[string match *hclk* $branch] != ($clock eq "hclk")} {
-        continue
-      }
-      set count($net) [llength $registers]
-      if {$mean >= $low && $mean <= $high} {
-        lappend inside($branch) $leaf
-      }
-    }
-
-    # Move the registers outside the window
-    foreach leaf $leaves {
-      lassign $leaf net branch registers mean
-      if {[string match *hclk* $branch] != ($clock eq "hclk") || ![info exists inside($branch)]} {
-        continue
-      }
-      foreach iterm $registers {
-        set latency [clock_latency $iterm]
-        if {$latency >= $low && $latency <= $high} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] x y
-        set best ""
-        foreach candidate $inside($branch) {
-          set candidate_net [lindex $candidate 0]
-          if {$candidate_net eq $net || $count($candidate_net) >= $leaf_limit} {
-            continue
-          }
-          lassign [[clock_driver $candidate_net] getAvgXY] found driver_x driver_y
-          set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-          if {$distance < $move_distance && ($best eq "" || $distance < $best_distance)} {
-            set best $candidate_net
-            set best_distance $distance
-          }
-        }
-        if {$best ne ""} {
-          $iterm disconnect
-          $iterm connect $best
-          incr count($best)
-          incr count($net) -1
-          incr moved
-          incr changes
-        }
-      }
-    }
-
-    # Hang each late leaf, once, on an earlier net of its branch
-    # The net is chosen by its driver's output arrival plus about 0.25 ps a um of wire to
-    # the leaf, against the arrival that puts the leaf's registers at the median.
-    set branch_nets {}
-    foreach net [clock_nets $block] {
-      set driver [clock_driver $net]
-      if {$driver eq "NULL" || [info exists count($net)] || [llength [$net getITerms]] > 16} {
-        continue
-      }
-      set branch [clock_branch $net]
-      if {[string match *hclk* $branch] != ($clock eq "hclk")} {
-        continue
-      }
-      lassign [$driver getAvgXY] found x y
-      lappend branch_nets [list $net $branch $x $y [clock_latency $driver]]
-    }
-    foreach leaf $leaves {
-      lassign $leaf net branch registers mean
-      set leaf_driver [[clock_driver $net] getInst]
-      if {[string match *hclk* $branch] != ($clock eq "hclk") || $mean <= $high + 5.0 || [info exists ::clock_hung([$leaf_driver getName])]} {
-        continue
-      }
-      set leaf_input [$leaf_driver findITerm A]
-      set target [expr {[clock_latency $leaf_input] + $centre - $mean}]
-      lassign [$leaf_input getAvgXY] found x y
-      set best ""
-      foreach candidate $branch_nets {
-        lassign $candidate candidate_net candidate_branch driver_x driver_y arrival
-        if {$candidate_branch ne $branch || $candidate_net eq [$leaf_input getNet]} {
-          continue
-        }
-        set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-        if {$distance > 60.0} {
-          continue
-        }
-        set error [expr {abs($arrival + 0.25 * $distance - $target)}]
-        if {$best eq "" || $error < $best_error} {
-          set best $candidate_net
-          set best_error $error
-        }
-      }
-      if {$best ne "" && $best_error < $mean - $centre - 5.0} {
-        $leaf_input disconnect
-        $leaf_input connect $best
-        set ::clock_hung([$leaf_driver getName]) 1
-        incr hung
-        incr changes
-      }
-    }
-
-    # Size the leaves that stay outside the window
-    foreach leaf $leaves {
-      lassign $leaf net branch registers mean
-      if {[string match *hclk* $branch] != ($clock eq "hclk")} {
-        continue
-      }
-      set inst [[clock_driver $net] getInst]
-      set size [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
-      if {$size < 0} {
-        continue
-      }
-      if {$mean < $low - 5.0} {
-        if {$size > 0} {
-          $inst swapMaster [$db findMaster [lindex $buffer_sizes [expr {$size - 1}]]]
-          incr slowed
-        } else {
-          set input [[$inst findITerm A] getNet]
-          lassign [[$inst findITerm A] getAvgXY] found x y
-          set name [string map {\\ {} [ _ ] _ . _} [$net getName]]
-          add_clock_buffer $block $input [list [$inst findITerm A]] [lindex $buffer_sizes 0] $x $y "clock_delay_${pass}_${name}"
-          incr delays
-        }
-        incr changes
-      } elseif {$mean > $high + 5.0 && $size < [llength $buffer_sizes] - 1} {
-        $inst swapMaster [$db findMaster [lindex $buffer_sizes [expr {$size + 1}]]]
-        incr hastened
-        incr changes
-      }
-    }
-  }
-  if {$changes == 0} {
-    break
-  }
-}
-utl::info FLW 1151 "clock_repair: $moved registers moved between leaves, $hung late leaves hung on earlier nets, $slowed leaf drivers sized down, $hastened sized up, $delays delay buffers added"
-
-# Repair the slew that the balance broke
-repair_clock_slew $block b 3
 estimate_parasitics -placement

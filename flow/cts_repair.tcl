@@ -269,7 +269,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 946 "cts_repair: $moved registers moved from branch nets to leaf buffers"
 
-# Repair the clock slew and balance the leaves
+# Repair the clock slew
 source $::env(FLOW_ROOT)/flow/clock_repair.tcl
 
 # Order the scan chains by clock leaf

@@ -22,9 +22,9 @@ proc driver_of {net} {
   return NULL
 }
 
+# Late arrival, the slow corner's where both corners are loaded
 proc clock_arrival {inst} {
-  set pin [get_pins "[$inst getName]/CLK"]
-  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
 }
 
 proc location {inst} {
