@@ -1,7 +1,8 @@
 # Clock slew repair
 
 # The tree builder times nothing against the SDC's clock path slew limit, so each clock
-# net over CLOCK_SLEW_TARGET_PS at the slow corner is repaired here. The target sits below
+# net with a pin over CLOCK_SLEW_TARGET_PS at the slow corner is repaired here. A driver's
+# own pin counts too: with a large load its slew exceeds that of the loads behind the wire. The target sits below
 # the SDC's 60 ps because routed wires are slower than the estimate.
 # ORFS sources this file inside a procedure, so the settings that procedures share are global.
 set block [ord::get_db_block]
@@ -187,8 +188,8 @@ proc repair_clock_slew {block label pass_limit} {
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
           lappend loads $iterm
-          set worst [expr {max($worst, [clock_pin_slew $iterm])}]
         }
+        set worst [expr {max($worst, [clock_pin_slew $iterm])}]
       }
       if {$worst > $::clock_slew_target && [llength $loads] > 0} {
         lappend over [list $net $loads $worst]
