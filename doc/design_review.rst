@@ -143,3 +143,11 @@ Each row gives the finding, the run or report that settled it and what changed.
      - ``make signoff`` took about 8 hours before the 880 MHz rounds, dominated by the detailed route (3.9 hours at 40 GB) and a post-route repair that routed 1,367 nets again.
      - The grid, placement and global-route changes above cut the route to 2 h 09 min (37.5 GB) with other runs beside it, and the post-route repair now changes only what sign-off would fail. The release run builds both databases in one ``make signoff``, which records each step's time and peak memory, and runs the two sign-offs and the views side by side once the 850 MHz database is built. From a clean checkout it took 193 minutes, 139 of them for the 850 MHz stages and 62 for the detailed route alone.
      - r08 (stage times in its record), r09 (``make signoff`` of ``380d9d8``)
+   * - P8
+     - The ``clk`` skew of release 1.0 was read as 105.5 ps at SS, the latest late arrival less the earliest early one, which counts the 5% derates twice. Measured one way at every sink, its registers spread over 58.0 ps, 17.4 ps of it between the branch means, and 76 tree pins were over 60 ps, up to 108.9 ps at the root buffer's input on a 64 um wire from the ``clk`` port. The tree builder already puts each clock gate at its branch's centre, and the slow pins were leaf-buffer inputs on branch buffers 40 to 90 um from their loads.
+     - The SDC limits the clock path slew to 60 ps. ``flow/clock_repair.tcl`` buffers the clock ports, moves far branch buffers toward their loads, sizes drivers and balances the leaves into 20 ps of the median. ``scripts/check_clock_tree.py`` judges skew and slew at every corner and mode of the final database. A clock gate's own pin leads its registers by its branch's delay (about 200 ps at SS), so the skew is judged over the registers and each gate's lead is reported.
+     - r11 (clock tree stage on release 1.0's placement: 49.7 ps and 52.0 ps)
+   * - P9
+     - On the run r07 trial 3,352 of 6,234 hold buffers ended at scan inputs, where a chain hopped between leaves. On release 1.0's tree 9,064 of the 15,923 hops did, and the tree stage inserted 4,877 hold buffers.
+     - The tree stage orders each chain by clock leaf (``flow/scan_reorder.tcl``), 2,173 hops between leaves, and ``scripts/count_cells.py`` fails the final database above 2,550 hold buffers.
+     - r11 (2,801 hold buffers at the tree stage on release 1.0's tree, against 4,877)

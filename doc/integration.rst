@@ -261,6 +261,7 @@ Every minimum delay is 0.
 The top must therefore hold each input until the reference edge has passed, and its own hold on the block's outputs can count only on the block's clock-to-output from the timing model.
 The AHB-Lite budget does not move with the core clock.
 Inputs are timed as driven by ``BUFx4_ASAP7_75t_R`` and outputs into 5 fF.
+Both modes limit the slew on the clock paths of ``clk`` and ``hclk`` to 60 ps, at every pin of the trees and at every corner, and ``make final-checks`` measures it on the final database.
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% early and late derates on cells and wires and 10% on the SRAM arcs.
 
 Clock latency
@@ -343,7 +344,9 @@ In functional operation ``scan_en`` must be held at 0, and ``scan_out`` carries 
 
 ASAP7's scan flop (``SDFH``) has only an inverted output, and a chain with an odd number of flops inverts.
 The flow records the chains in ``build/flow/scan/VARIANT/chains.txt`` when it places the design, with a ``chain INDEX CLOCK LENGTH INVERTING`` line for each chain followed by its flops in order from ``scan_in``.
-``make handoff`` does not copy that file, and each placement rewrites it.
+The clock tree stage keeps each chain's flops, length and ports and orders them again by clock leaf, and writes the order of the final database to ``chains_cts.txt`` beside it.
+Release 1.0 (run r10) was built before that step, and its order is the placement's ``chains.txt``.
+``make handoff`` does not copy those files, and each run rewrites them.
 Take it from the run that built the database you receive.
 
 .. list-table:: Chains of run r10 (15,939 flops, both databases)

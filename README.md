@@ -61,7 +61,8 @@ Other targets:
 | `make eco880` | one 880 MHz ECO round on a copy of the routed 850 MHz database (`eco/`): timing, Vt-swap repair held to 3% of the instances, route of changed nets, final database, change list `eco/roundN_changes.txt` and the round count (`scripts/eco_count.py`) |
 | `make eco880-signoff-only`, `make eco880-handoff` | the whole sign-off run of the 880 MHz database (`signoff/trace_compressor_eco.toml`) with its final checks, and its hand-off views |
 | `make signoff-only` | the whole `signoff run` and `final-checks` on the results as they stand; SIGNOFF OPEN passes while each miss is in `signoff/pending` |
-| `make final-checks` | the final layout check, the four-state check on the final netlist and the scan shift on the final database, each with its bad case |
+| `make final-checks` | the final layout check, the four-state check on the final netlist, the scan shift on the final database, the hold buffer count and the clock tree check, each with its bad case |
+| `make -f mk/signoff.mk clock-tree` | the clock tree check alone; `CLOCK_STAGE=4_cts CLOCK_PARASITICS=placement` measures the tree stage |
 | `make handoff` | the hand-off views of both databases, each in `build/handoff/VARIANT`: GDS, netlist, SPEF per corner, resolved SDC per mode, abstract LEF and a Liberty model per corner; `make handoff-database` builds those of `FLOW_VARIANT` alone |
 | `make -f mk/flow.mk pdn-trial` | the sign-off power and drop checks on a routed database whose grid is rebuilt at `PDN_STRAP_PITCH` |
 | `FLOW_VARIANT=NAME` on any flow, check or sign-off target | works on the results of that variant in `build/flow/results/asap7/trace_compressor/NAME` (default `base`), such as a trial copy |
@@ -91,8 +92,42 @@ Each stage runs on a pinned thread count, so that a run repeats exactly: 4 threa
 The project's own scripts cover what the sign-off command does not: the scan shift through every chain (`scripts/scan_shift_check.py`), the four-state simulation in which no control output is unknown after reset (`scripts/four_state_check.py`), the floorplan and scan targets (`scripts/check_floorplan.py`), the SLVT share, utilization, outline, routing and supply layers of the final database and, for an ECO database, its macro places against the frozen one (`scripts/check_final.py`), and the instance count of each ECO round against 3% and of all rounds against 6% (`scripts/eco_count.py`).
 On run r10 the final checks passed 5 of 5 on each database: the final check, its bad cases, the four-state check on `6_final.v`, and the scan shift through all 16 chains (15,939 flops) with its bad case.
 Each has been seen to fail on a bad input kept in `tests/cases/`.
-The SDC sets no clock slew limit, so there is no own clock slew check; sign-off's `clocks` check reads the clock-pin slew.
+Both modes' SDC limit the clock path slew to 60 ps, and `make final-checks` measures the clock trees of the final database at SS, TT and FF in `func` and `shift`, one session each (`scripts/clock_tree_report.tcl`): the latency of every register, clock-gate and SRAM clock pin, each gated branch, and the slew at every tree pin.
+`scripts/check_clock_tree.py` fails where the `clk` register skew at SS is over 50 ps or a tree pin is over 60 ps, and `scripts/count_cells.py` fails a database with more than 2,550 hold buffers.
+Release 1.0 (run r10) was signed off before these checks existed.
 A miss of an own check stands in `signoff/pending` under a key without a colon.
+
+## Release 1.1, in progress
+
+Release 1.1 redesigns the core clock tree from release 1.0's placement and takes the hold buffers, cells and margin that the tree recovers, on both databases.
+It changes no RTL, and it is not signed off yet: the figures above are all release 1.0's.
+Run r11 (runs/r11_clock_tree.rst) built commit `85efc55` from release 1.0's placement through the final stage, and its figures below are from the flow's reports and the project's own checks, not from a sign-off run.
+
+| Figure | Release 1.0 (r10) | Run r11 | Target |
+|---|---|---|---|
+| `clk` register skew at SS, tree stage (`scripts/check_clock_tree.py`) | 58.0 ps | 50.6 ps | at most 50 ps on the routed database |
+| Tree pins over 60 ps at SS, tree stage | 76, worst 108.9 ps | 7, worst 63.7 ps | none, at every corner and mode |
+| Scan hops between clock leaves | 9,064 of 15,923 | 2,172 | |
+| Hold buffers, tree stage and global route | 4,877 and 5,109 | 3,004 and 3,094 | at most 2,550 in the final database |
+| Cells at global route | 105,922 | 103,974 | fewer than 105,929 in the final database |
+| Setup at SS after global route (flow report) | +17.5 ps | +20.8 ps | no worse than +33.9 ps at sign-off |
+
+Release 1.0's tree-stage figures are of its tree rebuilt from its placement in run r11 and measured by the new check, and its global-route figures are run r08's, which run r10 repeated exactly to that stage.
+
+Closed so far:
+
+* The SDCs limit the clock path slew to 60 ps, and `make final-checks` measures the trees at every corner and mode and counts the hold buffers, each check with its bad cases.
+* The scan chains are ordered by clock leaf at the tree stage.
+* `flow/unit_image.py` draws the routed units and macros with a legend.
+
+Open:
+
+* The skew and slew targets on the routed database, the hold buffer, cell, power and setup targets, and a `make signoff` from a clean checkout with both databases signed off.
+* Run r11 left seven SRAM clock buffer outputs at 63.1 to 63.7 ps; commit `91b46f4` repairs them at the tree stage (52.8 ps on run r11's tree), and is not routed yet.
+* Clock nets read about 20 ps more slew at global route than the placement estimate that the repair targets (74.7 ps at an `hclk` leaf input that read 45.2 ps).
+* The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, 200 to 216 ps at SS, so the check judges the registers and reports each gate's lead.
+* The ECO round's slew repair, which stopped with RSZ-0074 on run r08's database, is not reproduced or fixed, and no trial round with work to do has run.
+* The README picture is still release 1.0's routed view.
 
 ## Release 1.0
 
