@@ -46,11 +46,20 @@ postroute-repair: $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(BACKEND_ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/postroute_extract.tcl RUN_LOG_NAME_STEM=5_4_repair_extract
 	$(BACKEND_ORFS) NUM_CORES=$(REPAIR_CORES) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/postroute_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 
+# A pin that the router finds without access (DRT-1231) is written to 5_4_repair_access.txt,
+# and the route starts again with that pin's net unrouted, at most three times.
 postroute-route:
 	@changes=$$(sed -n 's/^changed_nets //p' $(FLOW_RESULTS)/5_4_repair_changes.txt); \
 	if [ -z "$$changes" ]; then echo "postroute: no change count in $(FLOW_RESULTS)/5_4_repair_changes.txt"; exit 1; fi; \
-	if [ "$$changes" = 0 ]; then echo "postroute: the repair changed no net and wrote 5_route.odb itself"; \
-	else $(BACKEND_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/postroute_route.tcl RUN_LOG_NAME_STEM=5_4_repair_route; fi
+	if [ "$$changes" = 0 ]; then echo "postroute: the repair changed no net and wrote 5_route.odb itself"; exit 0; fi; \
+	rm -f $(FLOW_RESULTS)/5_4_repair_access.txt; \
+	for attempt in 1 2 3 4; do \
+	  if $(BACKEND_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/postroute_route.tcl RUN_LOG_NAME_STEM=5_4_repair_route; then exit 0; fi; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_repair_route.log | head -n 1); \
+	  if [ -z "$$pin" ] || [ $$attempt = 4 ]; then echo "postroute: the route failed, see $(FLOW_LOGS)/5_4_repair_route.log"; exit 1; fi; \
+	  echo "postroute: attempt $$attempt found no access to $$pin, routing its net again"; \
+	  echo "$$pin" >> $(FLOW_RESULTS)/5_4_repair_access.txt; \
+	done
 
 # Final database, extraction and GDS
 FINAL_CORES = 8

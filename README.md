@@ -5,7 +5,7 @@ Eight streams are filtered, predicted and encoded, packed up to six tokens a cyc
 Software programs it over a 32-bit AHB-Lite slave on the debug fabric clock.
 It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for 850 MHz and moved to 880 MHz by timing ECO rounds on the routed 850 MHz database.
 
-![Routed layout of run r10](runs/routed.png)
+![Routed layout of run r11 by unit, drawn by flow/unit_image.py from 5_route.odb](runs/units.png)
 
 Both databases are **signed off**.
 The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
@@ -118,7 +118,7 @@ Closed so far:
 
 * The SDCs limit the clock path slew to 60 ps, and `make final-checks` measures the trees at every corner and mode and counts the hold buffers, each check with its bad cases.
 * The scan chains are ordered by clock leaf at the tree stage.
-* `flow/unit_image.py` draws the routed units and macros with a legend.
+* `flow/unit_image.py` draws the routed units and macros with a legend; the picture above is run r11's routed database, and `runs/routed.png` stays release 1.0's routed view.
 
 Open:
 
@@ -127,7 +127,6 @@ Open:
 * Clock nets read about 20 ps more slew at global route than the placement estimate that the repair targets (74.7 ps at an `hclk` leaf input that read 45.2 ps).
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, 200 to 216 ps at SS, so the check judges the registers and reports each gate's lead.
 * The ECO round's slew repair, which stopped with RSZ-0074 on run r08's database, is not reproduced or fixed, and no trial round with work to do has run.
-* The README picture is still release 1.0's routed view.
 
 ## Release 1.0
 
