@@ -119,6 +119,28 @@ The ``hclk`` pin read 45.2 ps at the tree stage.
 Global route had no overflow, setup +20.8 ps at SS (release 1.0: +17.5 ps), hold +21.2 ps at SS and +10.0 ps at FF, 103,974 cells and 3,094 hold buffers (release 1.0: 105,922 and 5,109).
 The detailed router's first pass left 21,862 markers (release 1.0: 33,276).
 
+Detailed route
+--------------
+
+The route took 68 minutes at 36 GB, and its first pass left 21,862 markers (release 1.0: 33,276).
+The flow's report on the routed database, before the post-route repair::
+
+    5_route slow setup_wns_ps 34.6
+    5_route slow hold_wns_ps 12.3
+    5_route fast hold_wns_ps 1.7
+    5_route slow clk_slew_max_ps 65.5
+    5_route slow clk_slew_over_60ps 11
+    5_route slow hclk_slew_max_ps 74.0
+    5_route slow hclk_slew_over_60ps 9
+    5_route slow hold_buffers 3094
+
+The clock trees are over the 60 ps limit at SS on 20 pins, the SRAM clock buffer outputs and the leaf-buffer inputs of the widest ``hclk`` nets among them.
+An ``hclk`` branch buffer (``BUFx16f``) that drives 19 leaf buffers within a 22 x 20 um box read 45 ps at the tree stage and 74.0 ps routed, so the placement estimate that the repair works on is about 30 ps short on such nets.
+
+The post-route repair did what it had done on release 1.0's database (4 LVT swaps, 7 buffers on 4 nets).
+Its route then stopped with ``[ERROR DRT-1231] Pin g_stream\[4\].u_capture.window0_limit\[20\]$_DFFE_PP_/SE does not have access point``, on a scan enable net that the repair had not touched.
+``make postroute-route`` now removes the wires of such a pin's net and routes again (commit ``bbc1f44``).
+
 Scan chains
 -----------
 
