@@ -44,7 +44,7 @@ switch $::env(CLOCK_PARASITICS) {
     estimate_parasitics -placement
   }
   spef {
-    set spef $::env(RESULTS_DIR)/${stage}_$report_corner.spef
+    set spef $::env(RESULTS_DIR)/${report_stage}_$report_corner.spef
     if {![file exists $spef]} {
       set spef $::env(RESULTS_DIR)/$report_stage.spef
     }
