@@ -146,8 +146,21 @@ Each row gives the finding, the run or report that settled it and what changed.
    * - P8
      - The ``clk`` skew of release 1.0 was read as 105.5 ps at SS, the latest late arrival less the earliest early one, which counts the 5% derates twice. Measured one way at every sink, its registers spread over 58.0 ps, 17.4 ps of it between the branch means, and 76 tree pins were over 60 ps, up to 108.9 ps at the root buffer's input on a 64 um wire from the ``clk`` port. The tree builder already puts each clock gate at its branch's centre, and the slow pins were leaf-buffer inputs on branch buffers 40 to 90 um from their loads.
      - The SDC limits the clock path slew to 60 ps. ``flow/clock_repair.tcl`` buffers the clock ports, moves far branch buffers toward their loads, sizes drivers and balances the leaves into 20 ps of the median. ``scripts/check_clock_tree.py`` judges skew and slew at every corner and mode of the final database. A clock gate's own pin leads its registers by its branch's delay (about 200 ps at SS), so the skew is judged over the registers and each gate's lead is reported.
-     - r11 (clock tree stage on release 1.0's placement: 49.7 ps and 52.0 ps)
+     - r11 (on release 1.0's placement: 50.6 ps and 63.7 ps at the tree stage, 61.4 ps and 74.0 ps on the final database, so both targets stay open)
    * - P9
      - On the run r07 trial 3,352 of 6,234 hold buffers ended at scan inputs, where a chain hopped between leaves. On release 1.0's tree 9,064 of the 15,923 hops did, and the tree stage inserted 4,877 hold buffers.
      - The tree stage orders each chain by clock leaf (``flow/scan_reorder.tcl``), 2,173 hops between leaves, and ``scripts/count_cells.py`` fails the final database above 2,550 hold buffers.
-     - r11 (2,801 hold buffers at the tree stage on release 1.0's tree, against 4,877)
+     - r11 (3,094 hold buffers on the final database against release 1.0's 5,109, over the 2,550 target)
+   * - P10
+     - Release 1.0 carries 105,929 cells. Its tree, rebuilt from its placement in run r11, has 1,907 tree buffers and 1,358 dummy loads that the tree builder adds for balance.
+     - The tree's repair and the shorter scan hops cut the final database to 103,981 cells. Power, clock network power and sign-off setup wait for a sign-off run of the new tree.
+     - r11 (flow report on the final database: setup +31.3 ps at SS against release 1.0's +27.2 ps; no sign-off run)
+   * - P11
+     - The ECO round's slew repair stopped with RSZ-0074 on run r08's database, and ``eco/repair.tcl`` runs it only on a violation, so a hand-off round script has an untried branch.
+     - Open: the crash is not reproduced, and no trial round with work to do has run.
+     - none yet
+   * - P12
+     - The README's routed picture hides the macros and units under the routing, and ``runs/placed.png`` has no legend.
+     - ``flow/unit_image.py`` draws each unit's cells, the SRAMs and faint routing with a legend; ``make final`` writes it beside the routed view.
+     - r11 (``runs/units.png``)
+

@@ -141,6 +141,35 @@ The post-route repair did what it had done on release 1.0's database (4 LVT swap
 Its route then stopped with ``[ERROR DRT-1231] Pin g_stream\[4\].u_capture.window0_limit\[20\]$_DFFE_PP_/SE does not have access point``, on a scan enable net that the repair had not touched.
 ``make postroute-route`` now removes the wires of such a pin's net and routes again (commit ``bbc1f44``).
 
+Final database
+--------------
+
+The second attempt of the post-route route finished with no marker, and the final stage wrote ``6_final``.
+The flow's report on it read setup +31.3 ps at SS and hold +15.2 ps at SS and +1.8 ps at FF (release 1.0: +27.2 ps, +18.9 ps and +1.4 ps).
+``make final-checks``' clock tree and hold buffer checks on it, the first run of both on a routed database::
+
+    check_clock_tree: corner   mode   registers  clk skew branch means with derate with gates  clk slew hclk skew hclk slew
+    check_clock_tree: slow     func       13983      61.4         33.5       109.7      230.8      65.5      42.4      74.0
+    check_clock_tree: typical  func       13983      51.9         24.9        87.6      178.0      61.7      35.8      69.0
+    check_clock_tree: fast     func       13983      46.5         19.5        74.9      147.5      62.6      32.8      69.3
+    check_clock_tree: FAIL skew clk at slow func: 61.4 ps over 50.0 ps, from u_selector.pad$_SDFF_PP0_/CLK to g_stream[2].u_capture.window0_base[35]$_DFFE_PP_/CLK
+    check_clock_tree: FAIL slew at slow func: 20 tree pins over 60.0 ps, worst 74.0 ps
+    count_cells: cells 103981
+    count_cells: hold_buffers 3094
+    count_cells: tree_cells 1920
+    count_cells: tree_dummy_loads 1396
+    count_cells: FAIL hold buffers 3094 over 2550
+
+``shift`` reads the same as ``func`` at each corner.
+Inside each gated branch the registers now spread over 20 to 35 ps at SS, and over 47 ps in the ungated one.
+The skew is set between the branches: the ungated registers' mean is 308.3 ps, and the eight stream branches' means are 326.5 to 341.7 ps.
+At the tree stage the branch means lay within 22.2 ps, so routing slowed the stream branches against the ungated one by about 11 ps.
+Delaying the ungated branch as a whole by about 25 ps would put every register within about 36 ps; that is the next change.
+The SRAM clock pins lie 2.5 to 37.1 ps ahead of the registers that feed them, against the intended 20 ps.
+
+Against release 1.0, the final database has 1,948 fewer cells (103,981 against 105,929) and 2,015 fewer hold buffers (3,094 against 5,109), and meets neither the hold buffer target of 2,550 nor the clock skew and slew targets.
+No sign-off run was made on it, so its power, its sign-off setup and hold, and its clock network power are not known.
+
 Scan chains
 -----------
 

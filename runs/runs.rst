@@ -111,12 +111,12 @@ A record of each run that decided something is beside this table.
      - 105,929 (5,109 hold buffers)
      - 15,083
    * - r11
-     - ``c5aa8fd``, commit ``85efc55`` from release 1.0's placement (clock slew repair, scan order by leaf)
-     - detailed route and post-route repair; no sign-off run
-     - +34.6 (flow report, routed, SS)
+     - ``c5aa8fd``, commit ``85efc55`` from release 1.0's placement (clock slew repair, scan order by leaf), post-route route of ``bbc1f44``
+     - final database and GDS; own clock tree and hold buffer checks FAIL; no sign-off run
+     - +31.3 (flow report, final, SS)
      - 0
-     - +12.3 SS, +1.7 FF (flow report, routed)
+     - +15.2 SS, +1.8 FF (flow report, final)
      - 0
-     - 21,862 router markers after pass 0; the post-route route stopped on DRT-1231 and ran again
-     - 103,974 routed (3,094 hold buffers)
+     - 0 router markers (21,862 after pass 0); the post-route route stopped on DRT-1231 and ran again
+     - 103,981 (3,094 hold buffers)
      - not read

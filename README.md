@@ -5,7 +5,7 @@ Eight streams are filtered, predicted and encoded, packed up to six tokens a cyc
 Software programs it over a 32-bit AHB-Lite slave on the debug fabric clock.
 It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for 850 MHz and moved to 880 MHz by timing ECO rounds on the routed 850 MHz database.
 
-![Routed layout of run r11 by unit, drawn by flow/unit_image.py from 5_route.odb](runs/units.png)
+![Routed layout of run r11 by unit, drawn by flow/unit_image.py from 6_final.odb](runs/units.png)
 
 Both databases are **signed off**.
 The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
@@ -95,13 +95,14 @@ Each has been seen to fail on a bad input kept in `tests/cases/`.
 Both modes' SDC limit the clock path slew to 60 ps, and `make final-checks` measures the clock trees of the final database at SS, TT and FF in `func` and `shift`, one session each (`scripts/clock_tree_report.tcl`): the latency of every register, clock-gate and SRAM clock pin, each gated branch, and the slew at every tree pin.
 `scripts/check_clock_tree.py` fails where the `clk` register skew at SS is over 50 ps or a tree pin is over 60 ps, and `scripts/count_cells.py` fails a database with more than 2,550 hold buffers.
 Release 1.0 (run r10) was signed off before these checks existed.
+On run r11's final database both fail (61.4 ps of skew, 20 pins up to 74.0 ps, 3,094 hold buffers), and their bad cases in `tests/cases` fail on the figure that each breaks.
 A miss of an own check stands in `signoff/pending` under a key without a colon.
 
 ## Release 1.1, in progress
 
 Release 1.1 redesigns the core clock tree from release 1.0's placement and takes the hold buffers, cells and margin that the tree recovers, on both databases.
 It changes no RTL, and it is not signed off yet: the figures above are all release 1.0's.
-Run r11 (runs/r11_clock_tree.rst) built commit `85efc55` from release 1.0's placement through the final stage, and its figures below are from the flow's reports and the project's own checks, not from a sign-off run.
+Run r11 (runs/r11_clock_tree.rst) built commit `85efc55` from release 1.0's placement through the final stage, with the post-route route of commit `bbc1f44`, and its figures below are from the flow's reports and the project's own checks, not from a sign-off run.
 
 | Figure | Release 1.0 (r10) | Run r11 | Target |
 |---|---|---|---|
@@ -111,6 +112,9 @@ Run r11 (runs/r11_clock_tree.rst) built commit `85efc55` from release 1.0's plac
 | Hold buffers, tree stage and global route | 4,877 and 5,109 | 3,004 and 3,094 | at most 2,550 in the final database |
 | Cells at global route | 105,922 | 103,974 | fewer than 105,929 in the final database |
 | Setup at SS after global route (flow report) | +17.5 ps | +20.8 ps | no worse than +33.9 ps at sign-off |
+| `clk` register skew at SS, final database | not measured | 61.4 ps (branch means 33.5 ps apart) | at most 50 ps |
+| Tree pins over 60 ps at SS, final database | not measured | 20, worst 74.0 ps | none |
+| Cells and hold buffers, final database (`scripts/count_cells.py`) | 105,929 and 5,109 | 103,981 and 3,094 | fewer than 105,929; at most 2,550 |
 
 Release 1.0's tree-stage figures are of its tree rebuilt from its placement in run r11 and measured by the new check, and its global-route figures are run r08's, which run r10 repeated exactly to that stage.
 
@@ -122,9 +126,12 @@ Closed so far:
 
 Open:
 
-* The skew and slew targets on the routed database, the hold buffer, cell, power and setup targets, and a `make signoff` from a clean checkout with both databases signed off.
-* Run r11 left seven SRAM clock buffer outputs at 63.1 to 63.7 ps; commit `91b46f4` repairs them at the tree stage (52.8 ps on run r11's tree), and is not routed yet.
-* Clock nets read about 20 ps more slew at global route than the placement estimate that the repair targets (74.7 ps at an `hclk` leaf input that read 45.2 ps).
+* The skew, slew and hold buffer targets, which run r11's final database misses (61.4 ps, 20 pins up to 74.0 ps, 3,094), the power and setup targets, which no sign-off run has measured yet, and a `make signoff` from a clean checkout with both databases signed off.
+* The cell target is met on run r11's final database (103,981), but not yet by a signed-off one.
+* The skew is set between the branches: on run r11 the ungated registers are clocked 18 to 33 ps before the stream branches' means, while each branch spreads over 20 to 47 ps.
+* Run r11 left seven SRAM clock buffer outputs at 63.1 to 63.7 ps at the tree stage; commit `91b46f4` repairs them there (52.8 ps on run r11's tree), and is not routed yet.
+* Routed clock nets read up to 30 ps more slew than the placement estimate that the repair targets (74.0 ps at an `hclk` leaf input that read 45.2 ps).
+* Clock network power has not been measured on either release.
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, 200 to 216 ps at SS, so the check judges the registers and reports each gate's lead.
 * The ECO round's slew repair, which stopped with RSZ-0074 on run r08's database, is not reproduced or fixed, and no trial round with work to do has run.
 
