@@ -153,7 +153,7 @@ Each row gives the finding, the run or report that settled it and what changed.
      - r11 (3,094 hold buffers on the final database against release 1.0's 5,109, over the 2,550 target)
    * - P10
      - Release 1.0 carries 105,929 cells. Its tree, rebuilt from its placement in run r11, has 1,907 tree buffers and 1,358 dummy loads that the tree builder adds for balance.
-     - The tree's repair and the shorter scan hops cut the final database to 103,981 cells. Power, clock network power and sign-off setup wait for a sign-off run of the new tree.
+     - The tree's repair and the shorter scan hops cut the final database to 103,981 cells. Its power is 92.49 mW (12.45 mW in the clock network), 0.12 mW over release 1.0's, so the power target stays open, and sign-off setup waits for a whole sign-off run.
      - r11 (flow report on the final database: setup +31.3 ps at SS against release 1.0's +27.2 ps; no sign-off run)
    * - P11
      - The ECO round's slew repair stopped with RSZ-0074 on run r08's database, and ``eco/repair.tcl`` runs it only on a violation, so a hand-off round script has an untried branch.

@@ -168,7 +168,9 @@ Delaying the ungated branch as a whole by about 25 ps would put every register w
 The SRAM clock pins lie 2.5 to 37.1 ps ahead of the registers that feed them, against the intended 20 ps.
 
 Against release 1.0, the final database has 1,948 fewer cells (103,981 against 105,929) and 2,015 fewer hold buffers (3,094 against 5,109), and meets neither the hold buffer target of 2,550 nor the clock skew and slew targets.
-No sign-off run was made on it, so its power, its sign-off setup and hold, and its clock network power are not known.
+Sign-off's ``power`` check alone (``signoff run --only power``) read 92.49 mW at TT on the sign-off workload, 12.45 mW of it in the clock network, against release 1.0's 92.37 mW, whose clock share was not recorded.
+Both rest on the typical-only SRAM view and are estimates.
+No whole sign-off run was made, so its sign-off setup and hold are not known.
 
 Scan chains
 -----------

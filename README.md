@@ -115,6 +115,7 @@ Run r11 (runs/r11_clock_tree.rst) built commit `85efc55` from release 1.0's plac
 | `clk` register skew at SS, final database | not measured | 61.4 ps (branch means 33.5 ps apart) | at most 50 ps |
 | Tree pins over 60 ps at SS, final database | not measured | 20, worst 74.0 ps | none |
 | Cells and hold buffers, final database (`scripts/count_cells.py`) | 105,929 and 5,109 | 103,981 and 3,094 | fewer than 105,929; at most 2,550 |
+| Power at TT on the sign-off workload, and its clock network share (sign-off `power` alone, estimates) | 92.4 mW, clock share not recorded | 92.5 mW, 12.5 mW clock | no higher than 92.4 mW |
 
 Release 1.0's tree-stage figures are of its tree rebuilt from its placement in run r11 and measured by the new check, and its global-route figures are run r08's, which run r10 repeated exactly to that stage.
 
@@ -126,12 +127,12 @@ Closed so far:
 
 Open:
 
-* The skew, slew and hold buffer targets, which run r11's final database misses (61.4 ps, 20 pins up to 74.0 ps, 3,094), the power and setup targets, which no sign-off run has measured yet, and a `make signoff` from a clean checkout with both databases signed off.
+* The skew, slew, hold buffer and power targets, which run r11's final database misses (61.4 ps, 20 pins up to 74.0 ps, 3,094, 92.5 mW), the setup target, which no sign-off run has measured yet, and a `make signoff` from a clean checkout with both databases signed off.
 * The cell target is met on run r11's final database (103,981), but not yet by a signed-off one.
 * The skew is set between the branches: on run r11 the ungated registers are clocked 18 to 33 ps before the stream branches' means, while each branch spreads over 20 to 47 ps.
 * Run r11 left seven SRAM clock buffer outputs at 63.1 to 63.7 ps at the tree stage; commit `91b46f4` repairs them there (52.8 ps on run r11's tree), and is not routed yet.
 * Routed clock nets read up to 30 ps more slew than the placement estimate that the repair targets (74.0 ps at an `hclk` leaf input that read 45.2 ps).
-* Clock network power has not been measured on either release.
+* Release 1.0's clock network power was not recorded, so run r11's 12.5 mW has nothing to stand beside.
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, 200 to 216 ps at SS, so the check judges the registers and reports each gate's lead.
 * The ECO round's slew repair, which stopped with RSZ-0074 on run r08's database, is not reproduced or fixed, and no trial round with work to do has run.
 
