@@ -7,11 +7,12 @@ It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for
 
 ![Routed layout of run r11 by unit, drawn by flow/unit_image.py from 6_final.odb](runs/units.png)
 
-Both databases are **signed off**.
+Release 1.0 (commit `4892762`) has both databases **signed off**.
 The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
 One `make signoff` from a clean checkout of `4892762` (run r10, runs/r09_release.rst) built the 850 MHz database, ran the whole sign-off on it with SIGNOFF PASS, ran the 880 MHz ECO round on a copy and ran the whole sign-off of that with SIGNOFF PASS, then wrote the hand-off views of both.
-The project's own final checks passed on both databases.
+The project's own final checks of that release passed on both databases.
 `signoff/pending` is empty.
+The present commit carries release 1.1's clock tree work, which is not signed off, and its new checks fail on the one database built with it so far (Release 1.1, in progress).
 
 ## Targets and results
 
