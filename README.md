@@ -11,7 +11,7 @@ Release 1.0 (commit `4892762`) has both databases **signed off**.
 The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
 One `make signoff` from a clean checkout of `4892762` (run r10, runs/r09_release.rst) built the 850 MHz database, ran the whole sign-off on it with SIGNOFF PASS, ran the 880 MHz ECO round on a copy and ran the whole sign-off of that with SIGNOFF PASS, then wrote the hand-off views of both.
 The project's own final checks of that release passed on both databases.
-`signoff/pending` is empty.
+`signoff/pending` was empty for that release.
 The present commit carries release 1.1's clock tree work, which is not signed off, and its new checks fail on the one database built with it so far (Release 1.1, in progress).
 
 ## Targets and results
@@ -96,7 +96,7 @@ Each has been seen to fail on a bad input kept in `tests/cases/`.
 Both modes' SDC limit the clock path slew to 60 ps, and `make final-checks` measures the clock trees of the final database at SS, TT and FF in `func` and `shift`, one session each (`scripts/clock_tree_report.tcl`): the latency of every register, clock-gate and SRAM clock pin, each gated branch, and the slew at every tree pin.
 `scripts/check_clock_tree.py` fails where the `clk` register skew at SS is over 50 ps or a tree pin is over 60 ps, and `scripts/count_cells.py` fails a database with more than 2,550 hold buffers.
 Release 1.0 (run r10) was signed off before these checks existed.
-On run r11's final database both fail (61.4 ps of skew, 20 pins up to 74.0 ps, 3,094 hold buffers), and their bad cases in `tests/cases` fail on the figure that each breaks.
+On run r11's final database both fail (61.4 ps of skew, 20 pins up to 74.0 ps, 3,094 hold buffers), and each miss stands in `signoff/pending`; their bad cases in `tests/cases` fail on the figure that each breaks.
 A miss of an own check stands in `signoff/pending` under a key without a colon.
 
 ## Release 1.1, in progress
