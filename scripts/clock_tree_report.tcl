@@ -43,6 +43,9 @@ switch $::env(CLOCK_PARASITICS) {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
+  global_routing {
+    estimate_parasitics -global_routing
+  }
   spef {
     set spef $::env(RESULTS_DIR)/${report_stage}_$report_corner.spef
     if {![file exists $spef]} {
