@@ -10,6 +10,14 @@ export SRAM_CLOCK_LEAD_PS = 20
 # Clock slew repair after the tree (flow/clock_repair.tcl)
 # The target leaves 15 ps of the SDC's 60 ps for the routed wires.
 export CLOCK_SLEW_TARGET_PS = 45
+# The ungated registers of clk are delayed until their late arrival at SS is this much
+# after the gated mean (flow/clock_balance.tcl). Routed wires take about 11 ps from it
+# (run r11), which leaves the ungated registers' narrow range inside the gated one.
+export CLOCK_BALANCE_OFFSET_PS = 8
+# Delay cells that the hold repair alone may use
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# A scan hop longer than this starts with a buffer (flow/scan_reorder.tcl)
+export SCAN_HOP_BUFFER_UM = 30
 # Timing repair after the tree runs in POST_CTS_TCL, once the port delays follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -17,6 +25,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The stage keeps the layer settings that the floorplan stored, so they are set again here.
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+# Clock slew repair on the global routes, which read within 3 ps of the routed slew
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_clock_repair.tcl
+export CLOCK_GRT_SLEW_TARGET_PS = 52
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.15 M6 0.15 M7 0.15
 # Repair at global route
 # Setup, hold and slew are closed here with the margins of flow/config.mk, so that the

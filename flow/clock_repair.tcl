@@ -1,4 +1,4 @@
-# Clock slew repair
+# Clock slew repair procedures
 
 # The tree builder times nothing against the SDC's clock path slew limit, so each clock
 # net with a pin over CLOCK_SLEW_TARGET_PS at the slow corner is repaired here. A driver's
@@ -272,5 +272,3 @@ proc repair_clock_slew {block label pass_limit} {
   utl::info FLW 1146 "clock_repair: $added buffers added, $resized resized, $relocated moved and $rehung nets relieved of far buffers for slew"
 }
 
-repair_clock_slew $block a 8
-estimate_parasitics -placement

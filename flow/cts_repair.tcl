@@ -78,10 +78,10 @@ proc tree_buffers {root} {
   return $buffers
 }
 
-# Mean of the early and late clock arrival at a pin, in ps
+# Late clock arrival at a pin, in ps
+# Both corners are loaded here, so the early arrival would be the fast corner's.
 proc pin_arrival {name} {
-  set pin [get_pins $name]
-  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  return [get_property [get_pins $name] arrival_max_rise]
 }
 
 # Time the built tree
@@ -103,6 +103,14 @@ array set macro_pins {}
 foreach entry $::sram_clock_pins {
   lassign $entry instance_name pin_name net_name
   lappend macro_pins($instance_name) [list $pin_name $net_name]
+}
+
+proc register_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 proc choose_tree_buffer {candidates target offset pin_x pin_y weight} {
@@ -133,8 +141,7 @@ foreach instance_name [lsort [array names macro_pins]] {
   }
 
   # Find the mean clock of the registers that feed the SRAM
-  set sum 0.0
-  set count 0
+  set register_pins {}
   set inputs [get_pins -of_objects [get_cells $instance_name] -filter "direction == input && !is_clock"]
   foreach start [get_fanin -to $inputs -flat -startpoints_only] {
     if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} {
@@ -142,14 +149,13 @@ foreach instance_name [lsort [array names macro_pins]] {
     }
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {$clock_pin ne ""} {
-      set sum [expr {$sum + [pin_arrival [get_full_name $clock_pin]]}]
-      incr count
+      lappend register_pins [get_full_name $clock_pin]
     }
   }
-  if {$count == 0} {
+  if {[llength $register_pins] == 0} {
     utl::error FLW 947 "cts_repair: no register feeds $instance_name"
   }
-  set mean [expr {$sum / $count}]
+  set mean [register_mean $register_pins]
   set target [expr {$mean - $sram_lead}]
 
   # Make a first choice with a guessed delay of the two buffers
@@ -189,39 +195,37 @@ foreach instance_name [lsort [array names macro_pins]] {
     }
     [$inst findITerm $pin_name] connect $clock_net
   }
-  lappend hung [list $instance_name $first_pin $mean $count $candidates $driver $best]
+  lappend hung [list $instance_name $first_pin $register_pins $candidates $driver $best]
 }
 
 # Measure the two buffers' delay and choose again
-estimate_parasitics -placement
-set chosen {}
-foreach entry $hung {
-  lassign $entry instance_name first_pin mean count candidates driver best
-  set offset [expr {[pin_arrival "$instance_name/$first_pin"] - [pin_arrival "[$best getName]/Y"]}]
-  lassign [[[$block findInst $instance_name] findITerm $first_pin] getAvgXY] found pin_x pin_y
-  lassign [choose_tree_buffer $candidates [expr {$mean - $sram_lead}] $offset $pin_x $pin_y $distance_weight] best arrival distance
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect [input_net $best]
+# The choice is made once more after the slew repair and the balance, which move the
+# registers' clock, against their mean at that time.
+proc hang_srams {block hung sram_lead weight} {
+  estimate_parasitics -placement
+  set result {}
+  foreach entry $hung {
+    lassign $entry instance_name first_pin register_pins candidates driver best
+    set mean [register_mean $register_pins]
+    set offset [expr {[pin_arrival "$instance_name/$first_pin"] - [pin_arrival "[$best getName]/Y"]}]
+    lassign [[[$block findInst $instance_name] findITerm $first_pin] getAvgXY] found pin_x pin_y
+    lassign [choose_tree_buffer $candidates [expr {$mean - $sram_lead}] $offset $pin_x $pin_y $weight] best arrival distance
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect [input_net $best]
+      }
     }
+    lassign [$best getLocation] x y
+    $driver setLocation $x $y
+    utl::info FLW 943 [format "cts_repair: %s hung on %s beside %s, %.1f um from its pins, %.1f ps predicted with %.1f ps of buffers, against %.1f ps for its %d registers" \
+      $instance_name [[input_net $best] getName] [$best getName] $distance $arrival $offset $mean [llength $register_pins]]
+    lappend result [list $instance_name $first_pin $register_pins $candidates $driver $best]
   }
-  lassign [$best getLocation] x y
-  $driver setLocation $x $y
-  utl::info FLW 943 [format "cts_repair: %s hung on %s beside %s, %.1f um from its pins, %.1f ps predicted with %.1f ps of buffers, against %.1f ps for its %d registers" \
-    $instance_name [[input_net $best] getName] [$best getName] $distance $arrival $offset $mean $count]
-  lappend chosen [list $instance_name $first_pin $mean $count]
+  utl::info FLW 944 "cts_repair: [llength $result] SRAMs hung on the register tree, [format %.1f $sram_lead] ps ahead of their registers"
+  return $result
 }
-utl::info FLW 944 "cts_repair: [llength $chosen] SRAMs hung on the register tree, [format %.1f $sram_lead] ps ahead of their registers"
-
-# Report where each SRAM is clocked against its registers
-estimate_parasitics -placement
-foreach entry $chosen {
-  lassign $entry instance_name pin_name mean count
-  set arrival [pin_arrival "$instance_name/$pin_name"]
-  utl::info FLW 948 [format "cts_repair: %s clock at %.1f ps, %.1f ps from the mean of its %d registers" \
-    $instance_name $arrival [expr {$arrival - $mean}] $count]
-}
+set hung [hang_srams $block $hung $sram_lead $distance_weight]
 
 # Move registers off the branch nets
 # The tree builder leaves a few registers on a net that also drives leaf buffers, where
@@ -269,8 +273,21 @@ foreach net [$block getNets] {
 }
 utl::info FLW 946 "cts_repair: $moved registers moved from branch nets to leaf buffers"
 
-# Repair the clock slew
+# Repair the clock slew and balance the ungated registers
 source $::env(FLOW_ROOT)/flow/clock_repair.tcl
+repair_clock_slew $block a 8
+source $::env(FLOW_ROOT)/flow/clock_balance.tcl
+set hung [hang_srams $block $hung $sram_lead $distance_weight]
+
+# Report where each SRAM is clocked against its registers
+estimate_parasitics -placement
+foreach entry $hung {
+  lassign $entry instance_name pin_name register_pins
+  set mean [register_mean $register_pins]
+  set arrival [pin_arrival "$instance_name/$pin_name"]
+  utl::info FLW 948 [format "cts_repair: %s clock at %.1f ps, %.1f ps from the mean of its %d registers" \
+    $instance_name $arrival [expr {$arrival - $mean}] [llength $register_pins]]
+}
 
 # Order the scan chains by clock leaf
 estimate_parasitics -placement
@@ -286,9 +303,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
-# Repair setup and hold at both corners
+# Repair setup, then hold with the delay cells, at both corners
+# The platform bars the HB delay cells with every *xp* cell. At FF an HB4xp67 gives about
+# three times the delay of a BUFx2 in 1.4 times its area, so the hold repair may use them.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_BUFFER_CELLS)
 
 # Legalize the repair buffers
 detailed_placement

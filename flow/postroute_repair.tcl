@@ -90,7 +90,9 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 }
 if {[sta::worst_slack_cmd min] < 0} {
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
   repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
+  set_dont_use $::env(HOLD_BUFFER_CELLS)
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

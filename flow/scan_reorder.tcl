@@ -12,6 +12,9 @@ set chain_file $::env(SCAN_CHAIN_FILE)
 set order_file $::env(SCAN_ORDER_FILE)
 # Cost of one ps of lateness from one leaf to the next, in um of scan wire
 set lateness_weight 2.0
+set hop_buffer_length $::env(SCAN_HOP_BUFFER_UM)
+set hop_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hop_buffers 0
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -253,13 +256,32 @@ foreach index $chains {
   }
 
   # Connect scan_in, the flops and scan_out in the new order
+  # A hop longer than SCAN_HOP_BUFFER_UM starts with a buffer beside the flop that drives
+  # it, so that the long scan wire does not load the flop's functional output. On run r12's
+  # tree stage one such 86 um hop cost a path from that output 19 ps of setup.
   set previous $in_net
+  set previous_inst ""
   foreach inst $new_flops {
     set scan_in_pin [$inst findITerm SI]
     set old_net [$scan_in_pin getNet]
     $scan_in_pin disconnect
+    if {$previous_inst ne ""} {
+      lassign [location $previous_inst] from_x from_y
+      lassign [location $inst] to_x to_y
+      if {(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu > $hop_buffer_length} {
+        set name "scan_hop_buffer_[incr hop_buffers]"
+        set buffer [odb::dbInst_create $block $hop_buffer_master $name]
+        $buffer setLocation [expr {round($from_x)}] [expr {round($from_y)}]
+        $buffer setPlacementStatus PLACED
+        set hop_net [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $hop_net
+        set previous $hop_net
+      }
+    }
     $scan_in_pin connect $previous
     set previous [[$inst findITerm QN] getNet]
+    set previous_inst $inst
     lappend touched_nets $old_net
   }
   $out_buffer disconnect
@@ -318,4 +340,4 @@ foreach index $chains {
   }
 }
 close $handle
-utl::info FLW 1134 "scan_reorder: $total_hops hops, $total_leaf_hops between leaves (before $old_leaf_hops), $total_late_hops to a later clock by over 2 ps (before $old_late_hops), $removed buffers removed, chains written to $order_file"
+utl::info FLW 1134 "scan_reorder: $total_hops hops, $total_leaf_hops between leaves (before $old_leaf_hops), $total_late_hops to a later clock by over 2 ps (before $old_late_hops), $hop_buffers hop buffers added, $removed buffers removed, chains written to $order_file"
