@@ -155,19 +155,27 @@ repair_timing -setup -setup_margin $::env(ECO880_SETUP_MARGIN) -repair_tns 100 \
   -sequence $::env(ECO880_SETUP_SEQUENCE) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 check_limit "setup repair"
 
-# Repair hold, which the FF corner sets
+# Repair hold, which the FF corner sets, with the delay cells that the flow's hold repair uses
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(ECO880_HOLD_MARGIN) -verbose
+set_dont_use $::env(HOLD_BUFFER_CELLS)
 check_limit "hold repair"
 
 # Repair slew and capacitance where the larger cells broke a limit
-# It runs only on a violation, because after a resize it can stop with RSZ-0074 on a net
-# that the global router holds without a route.
+# With the global router holding the nets, repair_design builds its buffer trees from
+# their global routes, and on a routed database the router holds none (global_route
+# routes 0 nets there), so it stopped with RSZ-0074. After placement estimates it builds
+# them from Steiner trees instead. The extracted wires are read again over the estimates,
+# so that it judges slew and capacitance on them.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner ${stem}_start.spef
+}
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 984 "eco_repair: $electrical slew and capacitance violations after the timing repair"
-if {$electrical > 0} {
-  repair_design -slew_margin $::env(ECO880_SLEW_MARGIN) -cap_margin $::env(ECO880_SLEW_MARGIN) -verbose
-  check_limit "slew repair"
-}
+repair_design -slew_margin $::env(ECO880_SLEW_MARGIN) -cap_margin $::env(ECO880_SLEW_MARGIN) -verbose
+check_limit "slew repair"
+
 
 # Legalize only new and resized cells
 # Locking every other cell, Vt swaps included, keeps its wires valid.

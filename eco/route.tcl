@@ -84,16 +84,31 @@ if {[llength $nets] == 0} {
   }
 
   # Route the changed nets globally
+  # Nets that the repair created in its own session stay without a route in the incremental
+  # route. A whole global route then routes every net without wires, which are the changed
+  # ones, and leaves the routed nets alone.
   global_route -end_incremental -congestion_iterations 30
-  set unguided 0
-  foreach net $nets {
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unguided
+  proc unguided_nets {nets} {
+    set unguided {}
+    foreach net $nets {
+      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided $net
+      }
     }
+    return $unguided
   }
-  utl::info FLW 994 "eco_route: $destroyed wires removed, $unguided changed nets without guides"
-  if {$unguided > 0} {
-    utl::error FLW 995 "eco_route: $unguided changed nets have no global route"
+  set unguided [unguided_nets $nets]
+  utl::info FLW 994 "eco_route: $destroyed wires removed, [llength $unguided] changed nets without guides"
+  if {[llength $unguided] > 0} {
+    global_route -congestion_iterations 30
+    set unguided [unguided_nets $nets]
+    utl::info FLW 987 "eco_route: [llength $unguided] changed nets without guides after a whole global route"
+  }
+  foreach net $unguided {
+    utl::warn FLW 988 "eco_route: [$net getName] has no global route"
+  }
+  if {[llength $unguided] > 0} {
+    utl::error FLW 995 "eco_route: [llength $unguided] changed nets have no global route"
   }
 
   # Route the changed nets in detail
