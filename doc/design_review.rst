@@ -157,8 +157,8 @@ Each row gives the finding, the run or report that settled it and what changed.
      - r11 (flow report on the final database: setup +31.3 ps at SS against release 1.0's +27.2 ps; no sign-off run)
    * - P11
      - The ECO round's slew repair stopped with RSZ-0074 on run r08's database, and ``eco/repair.tcl`` runs it only on a violation, so a hand-off round script has an untried branch.
-     - Open: the crash is not reproduced, and no trial round with work to do has run.
-     - none yet
+     - Reproduced on run r11's database with no violation to repair: ``repair_design`` builds its buffer trees from the global routes once the router holds the nets, and a routed database gives the router none. The round now estimates placement parasitics and reads the extracted wires again before ``repair_design``, which runs in every round, and ``eco/route.tcl`` routes the nets that the repair created with a whole global route.
+     - trial round at 920 MHz on a copy of run r11's database (runs/eco_trial.rst): setup -44.6 to +3.0 ps, 74 instances touched, count within 3%, ``equiv`` passed
    * - P12
      - The README's routed picture hides the macros and units under the routing, and ``runs/placed.png`` has no legend.
      - ``flow/unit_image.py`` draws each unit's cells, the SRAMs and faint routing with a legend; ``make final`` writes it beside the routed view.

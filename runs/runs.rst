@@ -120,3 +120,13 @@ A record of each run that decided something is beside this table.
      - 0 router markers (21,862 after pass 0); the post-route route stopped on DRT-1231 and ran again
      - 103,981 (3,094 hold buffers)
      - not read
+   * - r12
+     - ``c5aa8fd``, commit ``015e97f`` from release 1.0's placement (ungated branch balanced, HB delay cells for hold, scan hop buffers, clock slew repair on global routes)
+     - global route; own clock tree check at SS passes at the tree stage (33.9 ps) and at global route (37.8 ps)
+     - +13.2 (global-route parasitics)
+     - 0
+     - +19.0 SS, +2.2 FF (global route)
+     - 0
+     - not run
+     - 102,621 (1,682 hold buffers)
+     - not read

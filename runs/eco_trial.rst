@@ -1,0 +1,76 @@
+ECO round trial: RSZ-0074 reproduced and fixed, and a round with work to do
+===========================================================================
+
+The 880 MHz round of release 1.0 touched no instance, so its slew repair, which ``eco/repair.tcl`` then ran only on a violation, had stopped once with RSZ-0074 (run r08) and never run since.
+This trial runs the round's scripts on a copy of run r11's final database, timed at 920 MHz (``tests/cases/func_920_trial.sdc``), where it fails setup.
+The release 1.1 database was being built at the time, so the trial uses the newest routed database there was; it is a trial only, and no deliverable comes from it.
+
+Reproduction and cause
+----------------------
+
+With ``repair_design`` run in every round, the first trial stopped as run r08 had, with no slew or capacitance violation to repair::
+
+    [INFO FLW-0984] eco_repair: 0 slew and capacitance violations after the timing repair
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_126711_/Y' and net '_067133_' at grid (241965, 93765): found route to 1 pins, expected 2
+
+Once the global router holds the nets (``global_route -start_incremental``, which the resizes need), ``repair_design`` builds each net's buffer tree from its global route.
+A routed database gives the router no global route to hold: ``global_route`` on it routes 0 nets, since every net has wires.
+A whole ``global_route`` ahead of the repair therefore changed nothing, and the second trial stopped the same way.
+
+Fix
+---
+
+After placement estimates, ``repair_design`` builds its trees from Steiner trees instead.
+A third trial on the estimates alone passed, but judged slew on them: it found 2 violations that the extracted wires do not show and added 4 buffers.
+``eco/repair.tcl`` therefore estimates placement parasitics and then reads the extracted wires again over them, so that the repair builds from Steiner trees and judges on extracted wires, and it runs in every round.
+In the fourth trial, the round below, ``repair_design`` visited every net and changed none.
+
+The third trial's route stopped on the four nets that its repair had added::
+
+    [ERROR FLW-0995] eco_route: 4 changed nets have no global route
+
+Nets created in the repair's own session stay without a route in the incremental global route of ``eco/route.tcl``.
+A whole ``global_route`` after it routes exactly the nets without wires, and the route then passed with no violation.
+
+Trial round
+-----------
+
+The round ran with the Vt swap and sizing sequence (``ECO880_SETUP_SEQUENCE=vt_swap,sizeup``) and a hold margin of 5 ps, so that the hold repair also had work::
+
+    make -f mk/eco.mk eco880-start eco880-repair ECO880_VARIANT=ecotrial2 ECO880_SDC=tests/cases/func_920_trial.sdc \
+      ECO880_SETUP_SEQUENCE=vt_swap,sizeup ECO880_HOLD_MARGIN=5
+
+followed by ``eco880-timing``, ``eco880-route``, ``eco880-final``, ``eco880-changes`` and ``eco880-count`` with the same settings (``ECO880_LISTS`` naming the trial's change list), and ``signoff run signoff/trace_compressor_eco.toml --only equiv -D variant=ecotrial2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 920 MHz
+     - Start
+     - Repaired, start's wires
+     - Final, extracted
+   * - setup at SS (``func``)
+     - -44.6 ps, 51 failing endpoints
+     - +5.1 ps
+     - +3.0 ps
+   * - hold at FF (``func``, ``shift``)
+     - +1.8 ps, +8.0 ps
+     - +5.0 ps, +8.0 ps
+     - +5.0 ps, +8.0 ps
+   * - slew and capacitance violations
+     - 0
+     - 0
+     - 0
+
+The repair swapped 54 cells to SLVT, resized 2 and added 18 ``HB4xp67`` hold buffers, 74 of the 3,119 instances that the round may touch.
+The route of the 193 changed nets took 24 minutes at a peak of 40.5 GB and ended with no violation.
+The change list, the count and the proof::
+
+    change_list: SLVT 55 of 103999 cells (0.05%), 0 macros touched
+    eco_count: round 1 touched 0.07% of the frozen cells, limit 3%
+    eco_count: PASS
+    eco_count: the bad case failed on the round limit, as it must
+    PASS  equiv        6 of 6 items passed, 41 s
+
+Re-reading the extracted wires warned on 72 pins (STA-1651) whose nets the hold buffers had split, whose new parts keep their placement estimates.
+The trial ran on run r11's database, not on the release 1.1 database, and the slew repair found nothing to repair on it.
