@@ -239,17 +239,26 @@ foreach index $chains {
   }
 
   # Find the buffer input that the last flop drives, back from scan_out through repeaters
+  # A repeater whose output also feeds the function stays on the old flop, and the scan
+  # path is cut after it. Moving its input once gave 20 registers of run r13 another
+  # flop's output, which equiv found.
   set last_net [[[lindex $flops end] findITerm QN] getNet]
   set out_buffer ""
+  set exclusive 1
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   for {set depth 0} {$depth < 20 && $net ne $last_net} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      set exclusive 0
+    }
     set input [[$driver getInst] findITerm A]
     set net [$input getNet]
-    set out_buffer $input
+    if {$exclusive} {
+      set out_buffer $input
+    }
   }
   if {$net ne $last_net || $out_buffer eq ""} {
     utl::error FLW 1133 "scan_reorder: scan_out\[$index\] is not reached from [[lindex $flops end] getName] through buffers"

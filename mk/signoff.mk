@@ -25,12 +25,13 @@ TIMED = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f "%C: %e s, %M kB peak"
 .PHONY: hold-buffers hold-buffers-case clock-tree clock-tree-cases clock-tree-case signoff signoff-stages signoff-chain-850 signoff-chain-880 signoff-chain-views signoff-only final-checks final-check final-check-cases handoff handoff-database handoff-files handoff-sdc handoff-views
 
 # Release run: both databases, the sign-off of each and their hand-off views
-# The 850 MHz database is built first. Then three chains run side by side, since no
-# router runs in any of them: the 850 MHz sign-off; the 880 MHz ECO round on a copy of
-# that database, its sign-off and its views; and the 850 MHz views. Every step runs even
-# when a sign-off fails, so that the run reports all of them, and make fails at the end
-# if any did. Each chain writes its own log, and every step's time and memory go to
-# $(SIGNOFF_TIMES).
+# The 850 MHz database is built first, then the 880 MHz ECO round on a copy of it, alone,
+# because its router takes about 40 GB. Then three chains run side by side, since no
+# router runs in any of them: the 850 MHz sign-off; the 880 MHz sign-off and its views;
+# and the 850 MHz views. In run r13 the round's route beside the 850 MHz sign-off left
+# 7 GB free of 47 GB. Every step runs even when a sign-off fails, so that the run reports
+# all of them, and make fails at the end if any did. Each chain writes its own log, and
+# every step's time and memory go to $(SIGNOFF_TIMES).
 SIGNOFF_RELEASE_ARGS ?= -j 8 --record
 SIGNOFF_RELEASE_ECO_ARGS ?= -j 6 --record
 SIGNOFF_CHAINS = signoff-chain-850 signoff-chain-880 signoff-chain-views
@@ -44,14 +45,17 @@ endef
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_TIMES)); rm -f $(SIGNOFF_TIMES)
 	@$(TIMED) $(SIGNOFF_MAKE) signoff-stages || { echo "signoff: the 850 MHz database was not built, stopping"; exit 1; }
-	@pids=""; \
+	@status=0; \
+	echo "signoff: round-880, log in $(call SIGNOFF_CHAIN_LOG,round-880)"; \
+	{ $(call signoff_step,eco880,eco880); } > $(call SIGNOFF_CHAIN_LOG,round-880) 2>&1; \
+	pids=""; \
 	for chain in $(SIGNOFF_CHAINS); do \
 	  echo "signoff: $$chain, log in $(call SIGNOFF_CHAIN_LOG,$$chain)"; \
 	  $(SIGNOFF_MAKE) $$chain > $(call SIGNOFF_CHAIN_LOG,$$chain) 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for chain in $(SIGNOFF_CHAINS); do grep -E "^signoff: step |^SIGNOFF " $(call SIGNOFF_CHAIN_LOG,$$chain); done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for chain in round-880 $(SIGNOFF_CHAINS); do grep -E "^signoff: step |^SIGNOFF " $(call SIGNOFF_CHAIN_LOG,$$chain); done; \
 	cat $(SIGNOFF_TIMES); \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: a step FAILED"; fi; \
 	exit $$status
@@ -64,7 +68,6 @@ signoff-chain-850:
 
 signoff-chain-880:
 	@status=0; \
-	$(call signoff_step,eco880,eco880); \
 	$(call signoff_step,eco880-signoff-only,eco880-signoff-only ECO880_SIGNOFF_ARGS="$(SIGNOFF_RELEASE_ECO_ARGS)"); \
 	$(call signoff_step,eco880-handoff,eco880-handoff); \
 	exit $$status
