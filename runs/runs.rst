@@ -130,3 +130,13 @@ A record of each run that decided something is beside this table.
      - not run
      - 102,621 (1,682 hold buffers)
      - not read
+   * - r13
+     - ``c5aa8fd``, ``make signoff`` from a clean checkout of ``cbc52a5``
+     - 850 MHz database and its views; SIGNOFF FAIL on ``equiv``, ``rtl`` and ``gatesim`` (a scan repeater, fixed in ``a0a0725``); own final checks pass; the 880 MHz chain stopped by hand
+     - +28.4 (sign-off, SS)
+     - 0
+     - +27.4 SS, +6.1 FF (sign-off)
+     - 0
+     - 0 router markers (32,853 after pass 0); sign-off drc with no judged marker
+     - 102,878 (1,939 hold buffers)
+     - 14,934

@@ -12,7 +12,7 @@ The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
 One `make signoff` from a clean checkout of `4892762` (run r10, runs/r09_release.rst) built the 850 MHz database, ran the whole sign-off on it with SIGNOFF PASS, ran the 880 MHz ECO round on a copy and ran the whole sign-off of that with SIGNOFF PASS, then wrote the hand-off views of both.
 The project's own final checks of that release passed on both databases.
 `signoff/pending` was empty for that release.
-The present commit carries release 1.1's clock tree work, which is not signed off, and its new checks fail on the one database built with it so far (Release 1.1, in progress).
+The present commit carries release 1.1's clock tree and hold work, which is not signed off: the one `make signoff` of it so far (run r13) failed `equiv`, `rtl` and `gatesim` on a scan repeater that the present commit no longer moves (Release 1.1, in progress).
 
 ## Targets and results
 
@@ -58,7 +58,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow stages, each from the previous stage's saved database in `build/flow` |
 | `make cts`, `make grt`, `make route`, `make final` | the later stages, with the settings of `flow/backend.mk` |
 | `make postroute` | post-route repair of the routed database: extraction, LVT swaps of slow drivers, then slew, setup and hold repair where sign-off would fail, and the route of the changed nets, each in a session of its own (`flow/postroute_*.tcl`); a repair that changed no net writes `5_route.odb` itself |
-| `make signoff` | the release run: every stage of the 850 MHz database, then three chains side by side, each with its log in `build/signoff/`: the 850 MHz `signoff-only`; the 880 MHz round (`eco880`), its `eco880-signoff-only` and its views; and the 850 MHz views; each step's time and peak memory go to `build/signoff/steps_base.txt` |
+| `make signoff` | the release run: every stage of the 850 MHz database, then the 880 MHz round (`eco880`) alone, since its router takes about 40 GB, then three chains side by side, each with its log in `build/signoff/`: the 850 MHz `signoff-only`; the 880 MHz `eco880-signoff-only` and its views; and the 850 MHz views; each step's time and peak memory go to `build/signoff/steps_base.txt` |
 | `make eco880` | one 880 MHz ECO round on a copy of the routed 850 MHz database (`eco/`): timing, Vt-swap repair held to 3% of the instances, route of changed nets, final database, change list `eco/roundN_changes.txt` and the round count (`scripts/eco_count.py`) |
 | `make eco880-signoff-only`, `make eco880-handoff` | the whole sign-off run of the 880 MHz database (`signoff/trace_compressor_eco.toml`) with its final checks, and its hand-off views |
 | `make signoff-only` | the whole `signoff run` and `final-checks` on the results as they stand; SIGNOFF OPEN passes while each miss is in `signoff/pending` |
@@ -96,46 +96,50 @@ Each has been seen to fail on a bad input kept in `tests/cases/`.
 Both modes' SDC limit the clock path slew to 60 ps, and `make final-checks` measures the clock trees of the final database at SS, TT and FF in `func` and `shift`, one session each (`scripts/clock_tree_report.tcl`): the latency of every register, clock-gate and SRAM clock pin, each gated branch, and the slew at every tree pin.
 `scripts/check_clock_tree.py` fails where the `clk` register skew at SS is over 50 ps or a tree pin is over 60 ps, and `scripts/count_cells.py` fails a database with more than 2,550 hold buffers.
 Release 1.0 (run r10) was signed off before these checks existed.
-On run r11's final database both fail (61.4 ps of skew, 20 pins up to 74.0 ps, 3,094 hold buffers), and each miss stands in `signoff/pending`; their bad cases in `tests/cases` fail on the figure that each breaks.
+On run r11's final database both failed (61.4 ps of skew, 20 pins up to 74.0 ps, 3,094 hold buffers). On run r13's final database the hold buffer count passed (1,939) and so did the clock tree check (43.3 ps of `clk` register skew at SS, worst tree pin 59.2 ps at an `hclk` leaf input at SS), though that database failed `equiv` and is not signed off; their bad cases in `tests/cases` fail on the figure that each breaks.
 A miss of an own check stands in `signoff/pending` under a key without a colon.
 
 ## Release 1.1, in progress
 
 Release 1.1 redesigns the core clock tree from release 1.0's placement and takes the hold buffers, cells and margin that the tree recovers, on both databases.
-It changes no RTL, and it is not signed off yet: the figures above are all release 1.0's.
-Run r11 (runs/r11_clock_tree.rst) built commit `85efc55` from release 1.0's placement through the final stage, with the post-route route of commit `bbc1f44`, and its figures below are from the flow's reports and the project's own checks, not from a sign-off run.
+It changes no RTL, and it is not signed off yet: the figures in the table at the top are all release 1.0's.
+Run r13 (runs/r13_signoff.rst) is a `make signoff` of commit `cbc52a5` from a clean checkout. Its 850 MHz database failed `equiv`, `rtl` and `gatesim`, because the scan order had moved a repeater that also fed the function, and its 880 MHz chain was stopped during the round's route, which had run beside the 850 MHz sign-off.
+Commit `a0a0725` fixes both, and the tree stage rebuilt with it passes `equiv` with unchanged figures; no `make signoff` of it has run yet.
+Runs r11 (runs/r11_clock_tree.rst) and r12 (runs/r12_balanced_tree.rst) record the tree work.
 
-| Figure | Release 1.0 (r10) | Run r11 | Target |
-|---|---|---|---|
-| `clk` register skew at SS, tree stage (`scripts/check_clock_tree.py`) | 58.0 ps | 50.6 ps | at most 50 ps on the routed database |
-| Tree pins over 60 ps at SS, tree stage | 76, worst 108.9 ps | 7, worst 63.7 ps | none, at every corner and mode |
-| Scan hops between clock leaves | 9,064 of 15,923 | 2,172 | |
-| Hold buffers, tree stage and global route | 4,877 and 5,109 | 3,004 and 3,094 | at most 2,550 in the final database |
-| Cells at global route | 105,922 | 103,974 | fewer than 105,929 in the final database |
-| Setup at SS after global route (flow report) | +17.5 ps | +20.8 ps | no worse than +33.9 ps at sign-off |
-| `clk` register skew at SS, final database | not measured | 61.4 ps (branch means 33.5 ps apart) | at most 50 ps |
-| Tree pins over 60 ps at SS, final database | not measured | 20, worst 74.0 ps | none |
-| Cells and hold buffers, final database (`scripts/count_cells.py`) | 105,929 and 5,109 | 103,981 and 3,094 | fewer than 105,929; at most 2,550 |
-| Power at TT on the sign-off workload, and its clock network share (sign-off `power` alone, estimates) | 92.4 mW, clock share not recorded | 92.5 mW, 12.5 mW clock | no higher than 92.4 mW |
+| Figure | Release 1.0 (r10) | Run r11 | Run r13 (not signed off) | Target |
+|---|---|---|---|---|
+| `clk` register skew at SS (`scripts/check_clock_tree.py`), tree stage, global route and final database | 58.0 ps at the tree stage (tree rebuilt in r11) | 50.6 ps, 51.4 ps, 61.4 ps | 33.9 ps, 37.8 ps, 43.3 ps | at most 50 ps on the routed database |
+| Worst tree pin at SS, global route and final database (`scripts/check_clock_tree.py`) | 108.9 ps at the tree stage | 74.7 ps, 74.0 ps | 51.8 ps, 59.2 ps (TT 56.0 ps, FF 54.6 ps) | at most 60 ps at every corner and mode |
+| Hold buffers, final database | 5,109 | 3,094 | 1,939 | at most 2,550 |
+| Placed cells, final database | 105,929 | 103,981 | 102,878 | fewer than 105,929 |
+| Clock tree buffers and dummy loads, final database (`scripts/count_cells.py`) | 1,907 and 1,358 (tree rebuilt in r11) | 1,920 and 1,396 | 1,929 and 1,396 | |
+| Setup at SS, sign-off `slack` | +33.9 ps | no sign-off run (+31.3 ps in the flow report) | +28.4 ps (+36.3 ps in the flow report) | no worse than +33.9 ps |
+| Hold at SS and FF, sign-off | +18.9 ps, +1.4 ps | no sign-off run | +27.4 ps, +6.1 ps | at least 0 |
+| Power at TT on the sign-off workload, and the clock network's share (sign-off `power`, estimates) | 92.37 mW, not recorded | 92.49 mW, 12.45 mW | 92.30 mW, 12.55 mW | no higher than 92.4 mW |
 
-Release 1.0's tree-stage figures are of its tree rebuilt from its placement in run r11 and measured by the new check, and its global-route figures are run r08's, which run r10 repeated exactly to that stage.
+Release 1.0's tree-stage figures are of its tree rebuilt from its placement in run r11.
+Run r11's figures come from the flow's reports, its own checks and sign-off's `power` alone.
+Run r13's sign-off figures are from a database that failed `equiv`, so they stand only as a candidate's; its clock tree and hold buffer checks ran on that database too.
 
 Closed so far:
 
 * The SDCs limit the clock path slew to 60 ps, and `make final-checks` measures the trees at every corner and mode and counts the hold buffers, each check with its bad cases.
-* The scan chains are ordered by clock leaf at the tree stage.
+* The tree stage balances the ungated registers of `clk` against the stream branches (`flow/clock_balance.tcl`) and hangs the SRAMs again afterwards, and the global route repairs clock slew on its own routes (`flow/grt_clock_repair.tcl`).
+* The hold repair may use the HB delay cells, which took the hold buffers from 3,094 (run r11) to 1,939 (run r13).
+* The scan chains are ordered by clock leaf at the tree stage, and a hop over 30 um starts with a buffer.
+* The ECO round's slew repair runs in every round, clear of RSZ-0074, and a trial round at 920 MHz with setup, hold and slew repair, its change list, count and `equiv` ran on a copy of run r11's database (runs/eco_trial.rst).
 * `flow/unit_image.py` draws the routed units and macros with a legend; the picture above is run r11's routed database, and `runs/routed.png` stays release 1.0's routed view.
 
 Open:
 
-* The skew, slew, hold buffer and power targets, which run r11's final database misses (61.4 ps, 20 pins up to 74.0 ps, 3,094, 92.5 mW), the setup target, which no sign-off run has measured yet, and a `make signoff` from a clean checkout with both databases signed off.
-* The cell target is met on run r11's final database (103,981), but not yet by a signed-off one.
-* The skew is set between the branches: on run r11 the ungated registers are clocked 18 to 33 ps before the stream branches' means, while each branch spreads over 20 to 47 ps.
-* Run r11 left seven SRAM clock buffer outputs at 63.1 to 63.7 ps at the tree stage; commit `91b46f4` repairs them there (52.8 ps on run r11's tree), and is not routed yet.
-* Routed clock nets read up to 30 ps more slew than the placement estimate that the repair targets (74.0 ps at an `hclk` leaf input that read 45.2 ps).
-* Release 1.0's clock network power was not recorded, so run r11's 12.5 mW has nothing to stand beside.
+* A `make signoff` of a commit with the fix of `a0a0725`, from a clean checkout, with both databases signed off and the 880 MHz round on the new database.
+* Setup at SS: run r13's sign-off read +28.4 ps against release 1.0's +33.9 ps. Its worst paths run from `atb_ready` into `u_atb` inside the port budget, whose data path the repair after the tree left 20 ps longer than on run r11.
+* Release 1.0's clock network power was not recorded, and measuring it needs release 1.0's database rebuilt (`make signoff` of `4892762`), which has not run.
+* The ECO trial ran on run r11's database, not on the release 1.1 database, and its slew repair found nothing to repair there.
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, 200 to 216 ps at SS, so the check judges the registers and reports each gate's lead.
-* The ECO round's slew repair, which stopped with RSZ-0074 on run r08's database, is not reproduced or fixed, and no trial round with work to do has run.
+* The SRAM clock pins of run r13's final database lie from 24.1 ps ahead to 9.7 ps behind the registers that feed them, against the intended 20 ps ahead.
+* The `hclk` tree's worst pin reads 59.2 ps at SS on run r13's final database, 0.8 ps inside the limit.
 
 ## Release 1.0
 
