@@ -72,6 +72,8 @@ On chain 9 that repeater (``load_slew17288``, which placement's repair had added
 The walk now stops at the last repeater that feeds nothing else (commit ``a0a0725``), and run r12's tree stage rebuilt with it passes ``equiv`` (6 of 6) with the same figures.
 The flow's own scan shift check passed through all 16 chains, since the break is in the function, not in the chains.
 
+Sign-off's five worst setup paths at SS run from ``atb_ready`` into ``u_atb.prefetch_data`` (+28.4 to +32.9 ps), inside the ATB port budget, the paths that run r12 found worst after global route.
+
 Apart from those three checks the figures are the candidate's:
 
 .. list-table::

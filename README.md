@@ -134,7 +134,7 @@ Closed so far:
 Open:
 
 * A `make signoff` of a commit with the fix of `a0a0725`, from a clean checkout, with both databases signed off and the 880 MHz round on the new database.
-* Setup at SS: run r13's sign-off read +28.4 ps against release 1.0's +33.9 ps. Its worst paths run from `atb_ready` into `u_atb` inside the port budget, whose data path the repair after the tree left 20 ps longer than on run r11.
+* Setup at SS: run r13's sign-off read +28.4 ps against release 1.0's +33.9 ps. Its worst paths run from `atb_ready` into `u_atb.prefetch_data` inside the ATB port budget (sign-off's setup report at SS). At the tree stage of run r12 that data path was 20 ps longer than on run r11, whose repair had sized the port buffer up.
 * Release 1.0's clock network power was not recorded, and measuring it needs release 1.0's database rebuilt (`make signoff` of `4892762`), which has not run.
 * The ECO trial ran on run r11's database, not on the release 1.1 database, and its slew repair found nothing to repair there.
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, 200 to 216 ps at SS, so the check judges the registers and reports each gate's lead.
