@@ -141,6 +141,8 @@ Its route then ran beside the 850 MHz sign-off, and with 39 GB of the machine's 
 ``make signoff`` now runs the round alone before the three chains (commit ``a0a0725``).
 No 880 MHz database of release 1.1 exists yet.
 
+The routed layout by unit (``runs/r13_units.png``) was written by ``flow/unit_image.py`` in the final stage.
+
 Not run
 -------
 

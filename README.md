@@ -5,7 +5,7 @@ Eight streams are filtered, predicted and encoded, packed up to six tokens a cyc
 Software programs it over a 32-bit AHB-Lite slave on the debug fabric clock.
 It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for 850 MHz and moved to 880 MHz by timing ECO rounds on the routed 850 MHz database.
 
-![Routed layout of run r11 by unit, drawn by flow/unit_image.py from 6_final.odb](runs/units.png)
+![Routed layout of run r13 (commit cbc52a5) by unit, drawn by flow/unit_image.py from 6_final.odb](runs/r13_units.png)
 
 Release 1.0 (commit `4892762`) has both databases **signed off**.
 The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
@@ -129,12 +129,12 @@ Closed so far:
 * The hold repair may use the HB delay cells, which took the hold buffers from 3,094 (run r11) to 1,939 (run r13).
 * The scan chains are ordered by clock leaf at the tree stage, and a hop over 30 um starts with a buffer.
 * The ECO round's slew repair runs in every round, clear of RSZ-0074, and a trial round at 920 MHz with setup, hold and slew repair, its change list, count and `equiv` ran on a copy of run r11's database (runs/eco_trial.rst).
-* `flow/unit_image.py` draws the routed units and macros with a legend; the picture above is run r11's routed database, and `runs/routed.png` stays release 1.0's routed view.
+* `flow/unit_image.py` draws the routed units and macros with a legend; the picture above is run r13's routed database (`runs/units.png` is run r11's), and `runs/routed.png` stays release 1.0's routed view.
 
 Open:
 
 * A `make signoff` of a commit with the fix of `a0a0725`, from a clean checkout, with both databases signed off and the 880 MHz round on the new database.
-* Setup at SS: run r13's sign-off read +28.4 ps against release 1.0's +33.9 ps. Its worst paths run from `atb_ready` into `u_atb.prefetch_data` inside the ATB port budget (sign-off's setup report at SS). At the tree stage of run r12 that data path was 20 ps longer than on run r11, whose repair had sized the port buffer up.
+* Setup at SS, a target of the review with no check of its own, so it has no row in `signoff/pending`: run r13's sign-off read +28.4 ps against release 1.0's +33.9 ps. Its worst paths run from `atb_ready` into `u_atb.prefetch_data` inside the ATB port budget (sign-off's setup report at SS). At the tree stage of run r12 that data path was 20 ps longer than on run r11, whose repair had sized the port buffer up.
 * Release 1.0's clock network power was not recorded, and measuring it needs release 1.0's database rebuilt (`make signoff` of `4892762`), which has not run.
 * The ECO trial ran on run r11's database, not on the release 1.1 database, and its slew repair found nothing to repair there.
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, 200 to 216 ps at SS, so the check judges the registers and reports each gate's lead.
