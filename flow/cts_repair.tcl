@@ -303,10 +303,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
-# Repair setup, then hold with the delay cells, at both corners
+# Repair setup in two passes, then hold with the delay cells, at both corners
+# The first setup pass ends at the repairer's iteration limit while its worst endpoints are
+# mostly the scan-enable pins that only the flow's constraints time, and leaves the ATB input paths
+# under the margin. A second pass starts from its result and reaches them: on the tree
+# stage of run r13 it took setup from +28.4 to +40.2 ps at SS with 43 Vt swaps and
+# 2 buffers (runs/r13_signoff.rst, "Setup repair at the tree stage").
 # The platform bars the HB delay cells with every *xp* cell. At FF an HB4xp67 gives about
 # three times the delay of a BUFx2 in 1.4 times its area, so the hold repair may use them.
 set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper -setup
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing_helper -hold

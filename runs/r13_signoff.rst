@@ -147,3 +147,15 @@ Not run
 -------
 
 The 880 MHz sign-off and views, and a ``make signoff`` of a commit with the fix, whose final database the own checks would judge again.
+
+Setup repair at the tree stage
+------------------------------
+
+Run r13's tree-stage log shows why the ATB input paths stayed under the 40 ps setup margin.
+Its setup repair starts from -102.9 ps on the scan-enable pins of the clock gates, which only the flow's constraints time (sign-off holds ``scan_en`` by case analysis in both modes), and in 1,383 of the 1,420 progress rows that it prints up to its 1,400th iteration the worst endpoint is a scan-enable pin; after its last pass it ends at +24.7 ps with 449 endpoints under the margin, the worst on ``u_atb.atb_data``.
+The global-route repair stops at the same 1,400 iterations.
+
+``runs/probes/setup_second_pass.tcl`` loads run r13's ``4_cts.odb`` at SS with placement parasitics, reads +28.4 ps (worst ``u_atb.atb_data[12]``, behind the ``atb_ready`` port buffer ``input1305``, a BUFx2), and runs the same setup repair a second time.
+The second pass swaps 43 cells to LVT, adds 2 buffers, and reads +40.2 ps, with the worst endpoint then a scan-enable pin.
+The flow's tree stage now runs the setup repair twice before the hold repair (``flow/cts_repair.tcl``).
+The probe measured the tree stage only; the routed figure comes from the next ``make signoff``.
