@@ -113,7 +113,15 @@ if {[llength $nets] == 0} {
 
   # Route the changed nets in detail
   # The router takes about 40 GB here, even for a few nets, and its first pass visits the whole die.
-  detailed_route -output_drc $::env(REPORTS_DIR)/round${round}_route_drc.rpt -droute_end_iter 64 -verbose 1
+  # The nets of any violation that its iterations leave are routed again (flow/route_residue.tcl).
+  source $::env(FLOW_ROOT)/flow/route_residue.tcl
+  set drc_report $::env(REPORTS_DIR)/round${round}_route_drc.rpt
+  set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  set left [route_residue $drc_report $route_args]
+  if {$left > 0} {
+    utl::error FLW 985 "eco_route: $left router violations left, see $drc_report"
+  }
 }
 if {![design_is_routed]} {
   utl::error FLW 996 "eco_route: the design has unrouted nets"

@@ -28,9 +28,17 @@ if {[file exists $access_file]} {
 # This runs in a session of its own, because the router needs about 40 GB here and the
 # repair session holds the extracted parasitics of both corners.
 source $::env(FASTROUTE_TCL)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 64 -verbose 1
+source $::env(FLOW_ROOT)/flow/route_residue.tcl
+set drc_report $::env(REPORTS_DIR)/5_4_repair_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
 if {![design_is_routed]} {
   utl::error FLW 963 "postroute_route: the design has unrouted nets"
+}
+# Route again the nets of any violation that the router's iterations left
+set left [route_residue $drc_report $route_args]
+if {$left > 0} {
+  utl::error FLW 968 "postroute_route: $left router violations left, see $drc_report"
 }
 
 # Fill and connect the supplies again
