@@ -140,3 +140,13 @@ A record of each run that decided something is beside this table.
      - 0 router markers (32,853 after pass 0); sign-off drc with no judged marker
      - 102,878 (1,939 hold buffers)
      - 14,934
+   * - r14
+     - ``c5aa8fd``, ``make signoff`` from a clean checkout of ``664f199`` (second setup pass at the tree stage), stopped and resumed twice in the same clone
+     - 850 MHz database: SIGNOFF PASS, own final checks 9 of 9; 880 MHz database by round 1 (4 instances): SIGNOFF PASS
+     - +34.8 (sign-off, SS)
+     - 0
+     - +26.8 SS, +6.4 FF (sign-off)
+     - 0
+     - 0 router markers (33,334 after pass 0; one M6 marker from the 8th to the 64th iteration, cleared by the post-route route); sign-off drc with no judged marker
+     - 102,929 (2,005 hold buffers)
+     - 14,939

@@ -5,14 +5,16 @@ Eight streams are filtered, predicted and encoded, packed up to six tokens a cyc
 Software programs it over a 32-bit AHB-Lite slave on the debug fabric clock.
 It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for 850 MHz and moved to 880 MHz by timing ECO rounds on the routed 850 MHz database.
 
-![Routed layout of run r13 (commit cbc52a5) by unit, drawn by flow/unit_image.py from 6_final.odb](runs/r13_units.png)
+![Routed layout of run r14 (commit 664f199) by unit, drawn by flow/unit_image.py from 6_final.odb](runs/r14_units.png)
 
 Release 1.0 (commit `4892762`) has both databases **signed off**.
 The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
 One `make signoff` from a clean checkout of `4892762` (run r10, runs/r09_release.rst) built the 850 MHz database, ran the whole sign-off on it with SIGNOFF PASS, ran the 880 MHz ECO round on a copy and ran the whole sign-off of that with SIGNOFF PASS, then wrote the hand-off views of both.
 The project's own final checks of that release passed on both databases.
 `signoff/pending` was empty for that release.
-The present commit carries release 1.1's clock tree and hold work, which is not signed off: the one `make signoff` of it so far (run r13) failed `equiv`, `rtl` and `gatesim` on a scan repeater that the present commit no longer moves (Release 1.1, in progress).
+Release 1.1's candidate, commit `664f199`, has its 850 MHz database signed off: run r14, a `make signoff` from a clean checkout, ended in SIGNOFF PASS for `trace_compressor` (Release 1.1, in progress).
+Its 880 MHz database, made by one ECO round on a copy of that database, ended in SIGNOFF PASS for `trace_compressor_eco` in the same run. The run was stopped by hand twice and resumed in its clone, and the route stages have changed since (commit `939846a`), so release 1.1 is not yet declared.
+The table below is release 1.0's; release 1.1's figures are in its own section.
 
 ## Targets and results
 
@@ -96,50 +98,54 @@ Each has been seen to fail on a bad input kept in `tests/cases/`.
 Both modes' SDC limit the clock path slew to 60 ps, and `make final-checks` measures the clock trees of the final database at SS, TT and FF in `func` and `shift`, one session each (`scripts/clock_tree_report.tcl`): the latency of every register, clock-gate and SRAM clock pin, each gated branch, and the slew at every tree pin.
 `scripts/check_clock_tree.py` fails where the `clk` register skew at SS is over 50 ps or a tree pin is over 60 ps, and `scripts/count_cells.py` fails a database with more than 2,550 hold buffers.
 Release 1.0 (run r10) was signed off before these checks existed.
-On run r11's final database both failed (61.4 ps of skew, 20 pins up to 74.0 ps, 3,094 hold buffers). On run r13's final database the hold buffer count passed (1,939) and so did the clock tree check (43.3 ps of `clk` register skew at SS, worst tree pin 59.2 ps at an `hclk` leaf input at SS), though that database failed `equiv` and is not signed off; their bad cases in `tests/cases` fail on the figure that each breaks.
+On run r11's final database both failed (61.4 ps of skew, 20 pins up to 74.0 ps, 3,094 hold buffers). On run r14's signed-off 850 MHz database both passed (2,005 hold buffers; 48.6 ps of `clk` register skew at SS, worst tree pin 52.3 ps at SS), as they had on run r13's, which failed `equiv`; their bad cases in `tests/cases` fail on the figure that each breaks.
 A miss of an own check stands in `signoff/pending` under a key without a colon.
 
 ## Release 1.1, in progress
 
 Release 1.1 redesigns the core clock tree from release 1.0's placement and takes the hold buffers, cells and margin that the tree recovers, on both databases.
-It changes no RTL, and it is not signed off yet: the figures in the table at the top are all release 1.0's.
-Run r13 (runs/r13_signoff.rst) is a `make signoff` of commit `cbc52a5` from a clean checkout. Its 850 MHz database failed `equiv`, `rtl` and `gatesim`, because the scan order had moved a repeater that also fed the function, and its 880 MHz chain was stopped during the round's route, which had run beside the 850 MHz sign-off.
-Commit `a0a0725` fixes both, and the tree stage rebuilt with it passes `equiv` with unchanged figures; no `make signoff` of it has run yet.
-Runs r11 (runs/r11_clock_tree.rst) and r12 (runs/r12_balanced_tree.rst) record the tree work.
+It changes no RTL.
+Run r14 (runs/r14_signoff.rst) is a `make signoff` of commit `664f199` from a clean checkout.
+It was stopped by hand twice and resumed in the same clone with the steps that `make signoff` runs: once at the start of the final stage and once at the start of the 880 MHz round's final stage, so that the 850 MHz sign-off could start at once.
+Its 850 MHz database has SIGNOFF PASS (28 checks passed, none failed) and the project's final checks passed 9 of 9 steps (final check, four-state check, scan shift, hold buffer count and clock tree check, with their bad cases).
+Its 880 MHz database, made by ECO round 1 on a copy of it (4 slew buffers, 0.004% of the instances; change list `eco/round1_changes.txt`), has SIGNOFF PASS of `signoff/trace_compressor_eco.toml` (29 checks passed, none failed).
+Runs r11 (runs/r11_clock_tree.rst), r12 (runs/r12_balanced_tree.rst) and r13 (runs/r13_signoff.rst) record the tree work and the candidate before it, whose sign-off failed `equiv` on a scan repeater (fixed in `a0a0725`).
 
-| Figure | Release 1.0 (r10) | Run r11 | Run r13 (not signed off) | Target |
+| Figure | Release 1.0 (r10) | Run r13 (failed `equiv`) | Run r14 | Target |
 |---|---|---|---|---|
-| `clk` register skew at SS (`scripts/check_clock_tree.py`), tree stage, global route and final database | 58.0 ps at the tree stage (tree rebuilt in r11) | 50.6 ps, 51.4 ps, 61.4 ps | 33.9 ps, 37.8 ps, 43.3 ps | at most 50 ps on the routed database |
-| Worst tree pin at SS, global route and final database (`scripts/check_clock_tree.py`) | 108.9 ps at the tree stage | 74.7 ps, 74.0 ps | 51.8 ps, 59.2 ps (TT 56.0 ps, FF 54.6 ps) | at most 60 ps at every corner and mode |
-| Hold buffers, final database | 5,109 | 3,094 | 1,939 | at most 2,550 |
-| Placed cells, final database | 105,929 | 103,981 | 102,878 | fewer than 105,929 |
-| Clock tree buffers and dummy loads, final database (`scripts/count_cells.py`) | 1,907 and 1,358 (tree rebuilt in r11) | 1,920 and 1,396 | 1,929 and 1,396 | |
-| Setup at SS, sign-off `slack` | +33.9 ps | no sign-off run (+31.3 ps in the flow report) | +28.4 ps (+36.3 ps in the flow report) | no worse than +33.9 ps |
-| Hold at SS and FF, sign-off | +18.9 ps, +1.4 ps | no sign-off run | +27.4 ps, +6.1 ps | at least 0 |
-| Power at TT on the sign-off workload, and the clock network's share (sign-off `power`, estimates) | 92.37 mW, not recorded | 92.49 mW, 12.45 mW | 92.30 mW, 12.55 mW | no higher than 92.4 mW |
+| `clk` register skew at SS on the final database (`scripts/check_clock_tree.py`) | 58.0 ps at the tree stage (tree rebuilt in r11) | 43.3 ps | 48.6 ps (TT 43.2 ps, FF 40.0 ps) | at most 50 ps on the routed database |
+| Worst tree pin at SS, TT and FF, final database (`scripts/check_clock_tree.py`) | 108.9 ps at the tree stage | 59.2 ps, 56.0 ps, 54.6 ps | 52.3 ps, 47.4 ps, 46.5 ps (`clk`; `hclk` 47.1 ps at SS) | at most 60 ps at every corner and mode |
+| Hold buffers, final database (`scripts/count_cells.py`) | 5,109 | 1,939 | 2,005 | at most 2,550 |
+| Placed cells, final database | 105,929 | 102,878 | 102,929 | fewer than 105,929 |
+| Clock tree buffers and dummy loads, final database (`scripts/count_cells.py`) | 1,907 and 1,358 (tree rebuilt in r11) | 1,929 and 1,396 | 1,932 and 1,396 | |
+| Setup at SS, sign-off `slack` | +33.9 ps | +28.4 ps | +34.8 ps | no worse than +33.9 ps |
+| Hold at SS and FF, sign-off (`func`; `shift`) | +18.9 ps, +1.4 ps | +27.4 ps, +6.1 ps | +26.8 ps, +6.4 ps; +20.1 ps, +6.4 ps | at least 0 |
+| Power at TT on the sign-off workload, and the clock network's share (sign-off `power`, estimates) | 92.37 mW, not recorded | 92.30 mW, 12.55 mW | 92.31 mW, 12.56 mW | no higher than 92.4 mW |
+| 880 MHz database: setup at SS, round share (sign-off `slack`, `scripts/eco_count.py`) | +16.9 ps, 0 of 105,929 instances | not built | +9.3 ps (an SRAM read path, an estimate), 4 of 102,929 instances | signed off; each round at most 3%, all at most 6% |
 
 Release 1.0's tree-stage figures are of its tree rebuilt from its placement in run r11.
-Run r11's figures come from the flow's reports, its own checks and sign-off's `power` alone.
-Run r13's sign-off figures are from a database that failed `equiv`, so they stand only as a candidate's; its clock tree and hold buffer checks ran on that database too.
+Run r13's sign-off figures are from a database that failed `equiv`, so they stand only as a candidate's.
+Power and the IR drop rest on the typical-only SRAM view and are estimates.
 
 Closed so far:
 
 * The SDCs limit the clock path slew to 60 ps, and `make final-checks` measures the trees at every corner and mode and counts the hold buffers, each check with its bad cases.
 * The tree stage balances the ungated registers of `clk` against the stream branches (`flow/clock_balance.tcl`) and hangs the SRAMs again afterwards, and the global route repairs clock slew on its own routes (`flow/grt_clock_repair.tcl`).
-* The hold repair may use the HB delay cells, which took the hold buffers from 3,094 (run r11) to 1,939 (run r13).
-* The scan chains are ordered by clock leaf at the tree stage, and a hop over 30 um starts with a buffer.
-* The ECO round's slew repair runs in every round, clear of RSZ-0074, and a trial round at 920 MHz with setup, hold and slew repair, its change list, count and `equiv` ran on a copy of run r11's database (runs/eco_trial.rst).
-* `flow/unit_image.py` draws the routed units and macros with a legend; the picture above is run r13's routed database (`runs/units.png` is run r11's), and `runs/routed.png` stays release 1.0's routed view.
+* The hold repair may use the HB delay cells, which took the hold buffers from 3,094 (run r11) to 2,005 (run r14).
+* The scan chains are ordered by clock leaf at the tree stage, and a hop over 30 um starts with a buffer; a repeater that also feeds the function stays on its flop (`equiv` 6 of 6 on run r14).
+* The tree stage runs its setup repair twice, since the first pass ends at its iteration limit on scan-enable pins that sign-off does not time: setup at SS +34.8 ps on run r14 against +28.4 ps on run r13.
+* The ECO round's slew repair runs in every round, clear of RSZ-0074: on run r14's round it added 4 buffers on 2 nets; a trial round at 920 MHz with setup, hold and slew repair, its change list, count and `equiv` ran on a copy of run r11's database (runs/eco_trial.rst).
+* `flow/unit_image.py` draws the routed units and macros with a legend; the picture above is run r14's routed database, and `runs/routed.png` stays release 1.0's routed view.
 
 Open:
 
-* A `make signoff` of a commit with the fix of `a0a0725`, from a clean checkout, with both databases signed off and the 880 MHz round on the new database.
-* Setup at SS, a target of the review with no check of its own, so it has no row in `signoff/pending`: run r13's sign-off read +28.4 ps against release 1.0's +33.9 ps. Its worst paths run from `atb_ready` into `u_atb.prefetch_data` inside the ATB port budget (sign-off's setup report at SS). At the tree stage of run r12 that data path was 20 ps longer than on run r11, whose repair had sized the port buffer up.
+* Release 1.1 is not yet declared: run r14 was stopped and resumed twice in its clone, and commit `939846a` has since changed the route stages, so the release wants one uninterrupted `make signoff` of the commit that it names.
 * Release 1.0's clock network power was not recorded, and measuring it needs release 1.0's database rebuilt (`make signoff` of `4892762`), which has not run.
-* The ECO trial ran on run r11's database, not on the release 1.1 database, and its slew repair found nothing to repair there.
-* The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, 200 to 216 ps at SS, so the check judges the registers and reports each gate's lead.
-* The SRAM clock pins of run r13's final database lie from 24.1 ps ahead to 9.7 ps behind the registers that feed them, against the intended 20 ps ahead.
-* The `hclk` tree's worst pin reads 59.2 ps at SS on run r13's final database, 0.8 ps inside the limit.
+* The ECO trial with work to do ran on run r11's database, not on the release 1.1 database, where the 880 MHz round found no setup or hold to repair (+10.1 ps at the start).
+* The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, about 200 ps at SS, so the check judges the registers and reports each gate's lead.
+* The SRAM clock pins of run r14's final database lie from 24.4 ps ahead to 10.8 ps behind the registers that feed them, against the intended 20 ps ahead.
+* The `clk` register skew at SS, 48.6 ps on run r14's final database, is 1.4 ps inside the target (run r13: 43.3 ps); where the 5.3 ps between the two runs comes from has not been read.
+* The main route of run r14 spent 55 minutes on one M6 marker that the post-route route then cleared. The route stages now stop after 20 iterations and route the nets of a left marker again (`flow/route_residue.tcl`, commit `939846a`); its parsing was tried on run r14's reports, and no flow has run it yet.
 
 ## Release 1.0
 
