@@ -40,8 +40,9 @@ export CAP_MARGIN = 10
 # Detailed route
 # The route stops after 20 iterations, and the nets that its last iteration leaves with a
 # violation get new wires, at most twice (flow/route_residue.tcl). Run r13's route reached
-# no violation at its 7th iteration; run r14's kept one M6 spacing from the 8th to the
-# 64th, 55 minutes, and its post-route route, of 64 iterations, cleared it at the 28th.
+# no violation at its 7th iteration; run r14's kept one M6 spacing from the 11th to the
+# 64th and took 55 minutes longer than run r13's, and its post-route route, of 64
+# iterations, cleared it at the 28th.
 # The post-route and ECO routes keep 64 iterations and then route the residue the same way.
 export DETAILED_ROUTE_END_ITERATION = 20
 export ROUTE_RESIDUE_ROUNDS = 2

@@ -1,7 +1,7 @@
 # Route again the nets that the detailed router leaves with a violation
 #
 # The router can end its iterations on a violation that no later iteration moves: in run
-# r14 one M6 spacing between a signal wire and VSS stayed from the 8th to the 64th
+# r14 one M6 spacing between a signal wire and VSS stayed from the 11th to the 64th
 # iteration of the route, and the post-route route cleared it only at its 28th. The
 # violating nets' wires are removed and the router connects them again from their guides,
 # at most ROUTE_RESIDUE_ROUNDS times. Supply nets keep their wires.

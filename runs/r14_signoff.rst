@@ -3,8 +3,10 @@ Run r14: make signoff of the release 1.1 candidate with a second setup pass
 
 Run r14 is a ``make signoff`` in a fresh clone of commit ``664f199``, with an empty ``build/``.
 That commit is run r13's flow with the scan repeater fix of ``a0a0725`` and a second setup repair pass at the tree stage (runs/r13_signoff.rst, "Setup repair at the tree stage").
-The run was stopped by hand once, at the start of the final stage, when the post-route route was thought to have kept a router violation (below); it had cleared it.
-It was resumed in the same clone with ``make signoff SIGNOFF_STAGES=final``, which runs the final stage and then everything that ``make signoff`` runs after the stages, in the same order.
+The run was stopped by hand twice.
+The first stop came at the start of the final stage, when the post-route route was thought to have kept a router marker (below); it had cleared it.
+The run was resumed in the same clone with ``make signoff SIGNOFF_STAGES=final``, which runs the final stage and then everything that ``make signoff`` runs after the stages, in the same order.
+The second stop came at the start of the 880 MHz round's final stage (880 MHz round, below).
 The stages before the final one are those of the first invocation, and their times are below.
 
 Flow
@@ -16,7 +18,7 @@ At global route the ``clk`` group read +20.9 ps (run r13: +16.4 ps), with the wo
 The global-route repair added 88 hold buffers, and ``flow/grt_clock_repair.tcl`` sized 8 clock drivers and shared the loads of 10 clock nets.
 
 The detailed route's first pass left 33,334 markers.
-From its 8th iteration one marker stayed, an M6 spacing between ``net13962`` and ``VSS``, through all 64 iterations, so the route took 109.6 minutes (run r13: 55.1).
+Two markers were left after its 7th iteration, and from its 11th to its 64th and last one stayed, an M6 spacing between ``net13962`` and ``VSS``, so the route took 109.6 minutes (run r13: 55.1).
 The post-route repair swapped one driver to LVT and added 145 hold buffers at FF::
 
     [INFO FLW-0961] postroute_repair: 308 instances added, 0 resized, 1 swapped to another Vt, 0 moved
@@ -99,7 +101,15 @@ Sign-off of the 880 MHz database
 
 Setup at SS is +9.3 ps at 1136.36 ps, on a path from an SRAM's read data (``g_stream[0].u_predictor.u_sram_lo``) into ``u_predictor.s3_delta[39]``, which rests on the typical-only SRAM view and is an estimate (release 1.0's 880 MHz database: +16.9 ps).
 Hold is +26.8 ps at SS and +6.4 ps at FF in ``func`` and +19.9 ps and +6.4 ps in ``shift``; power 95.17 mW with 12.95 mW in the clock network, IR drop 1.09% (estimates); 102,933 cells.
-@@OWN880@@
+The final checks on the 880 MHz database (with the macros held to the 850 MHz database) passed the final check, the four-state check, the scan shift through all 16 chains, the hold buffer count (2,005) and the clock tree check::
+
+    check_clock_tree: slow     func       13983      49.3         18.4       100.4      234.6      52.3      42.7      47.1
+    check_clock_tree: typical  func       13983      43.9         15.9        82.2      180.1      47.4      36.1      42.0
+    check_clock_tree: fast     func       13983      41.0         15.1        72.0      149.0      46.5      33.1      40.8
+    check_clock_tree: PASS, clk skew within 50.0 ps at slow and every tree pin within 60.0 ps
+
+The ``clk`` register skew at SS is 49.3 ps there, 0.7 ps inside the target, against 48.6 ps on the 850 MHz database whose tree it keeps; the round rerouted 6 nets and its extraction is the round's own.
+The hand-off views of both databases were written (``handoff-database`` and ``eco880-handoff``).
 
 Sign-off of the 850 MHz database
 --------------------------------

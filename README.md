@@ -108,7 +108,7 @@ It changes no RTL.
 Run r14 (runs/r14_signoff.rst) is a `make signoff` of commit `664f199` from a clean checkout.
 It was stopped by hand twice and resumed in the same clone with the steps that `make signoff` runs: once at the start of the final stage and once at the start of the 880 MHz round's final stage, so that the 850 MHz sign-off could start at once.
 Its 850 MHz database has SIGNOFF PASS (28 checks passed, none failed) and the project's final checks passed 9 of 9 steps (final check, four-state check, scan shift, hold buffer count and clock tree check, with their bad cases).
-Its 880 MHz database, made by ECO round 1 on a copy of it (4 slew buffers, 0.004% of the instances; change list `eco/round1_changes.txt`), has SIGNOFF PASS of `signoff/trace_compressor_eco.toml` (29 checks passed, none failed).
+Its 880 MHz database, made by ECO round 1 on a copy of it (4 slew buffers, 0.004% of the instances; change list `eco/round1_changes.txt`), has SIGNOFF PASS of `signoff/trace_compressor_eco.toml` (29 checks passed, none failed), and its final checks passed 9 of 9 steps with the macros held to the 850 MHz database (`clk` register skew 49.3 ps at SS, 0.7 ps inside the target).
 Runs r11 (runs/r11_clock_tree.rst), r12 (runs/r12_balanced_tree.rst) and r13 (runs/r13_signoff.rst) record the tree work and the candidate before it, whose sign-off failed `equiv` on a scan repeater (fixed in `a0a0725`).
 
 | Figure | Release 1.0 (r10) | Run r13 (failed `equiv`) | Run r14 | Target |
@@ -144,8 +144,8 @@ Open:
 * The ECO trial with work to do ran on run r11's database, not on the release 1.1 database, where the 880 MHz round found no setup or hold to repair (+10.1 ps at the start).
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, about 200 ps at SS, so the check judges the registers and reports each gate's lead.
 * The SRAM clock pins of run r14's final database lie from 24.4 ps ahead to 10.8 ps behind the registers that feed them, against the intended 20 ps ahead.
-* The `clk` register skew at SS, 48.6 ps on run r14's final database, is 1.4 ps inside the target (run r13: 43.3 ps); where the 5.3 ps between the two runs comes from has not been read.
-* The main route of run r14 spent 55 minutes on one M6 marker that the post-route route then cleared. The route stages now stop after 20 iterations and route the nets of a left marker again (`flow/route_residue.tcl`, commit `939846a`); its parsing was tried on run r14's reports, and no flow has run it yet.
+* The `clk` register skew at SS, 48.6 ps on run r14's 850 MHz database and 49.3 ps on its 880 MHz database, is 1.4 and 0.7 ps inside the target (run r13: 43.3 ps); where the 5.3 ps between the two runs comes from has not been read.
+* The main route of run r14 kept one M6 marker through its last 54 iterations and took 55 minutes longer than run r13's; the post-route route then cleared it. The route stages now stop after 20 iterations and route the nets of a left marker again (`flow/route_residue.tcl`, commit `939846a`); its parsing was tried on run r14's reports, and no flow has run it yet.
 
 ## Release 1.0
 
