@@ -189,7 +189,12 @@ The project's final checks passed 9 of 9 steps on the 850 MHz database::
     count_cells: PASS, 2005 hold buffers within 2550
 
 ``shift`` reads the same as ``func``.
-The ``clk`` register skew at SS is 1.4 ps inside the 50 ps target (run r13: 43.3 ps); where the 5.3 ps between the runs comes from has not been read.
+The ``clk`` register skew at SS is 1.4 ps inside the 50 ps target (run r13: 43.3 ps).
+The clock tree reports of both final databases at SS in ``func`` (``build/checks/clock_tree_base/6_final_slow_func.txt`` of each run) place the 5.3 ps above the clock gates.
+Every stream branch's mean latency is 4.1 to 5.6 ps later than in run r13, and the clock-gate latches' clock pins are 4.7 ps later on average (137.7 ps against 133.0 ps), while the ungated branch's mean is 1.0 ps earlier; the earliest register is now an ungated one (321.1 ps) and the latest is stream 0's, as in run r13 (369.7 ps against 362.5 ps).
+The gated part of the tree hangs from one net, from the port repeater to ``clkbuf_0_clk``, placed and wired alike in both runs (77.4 um).
+Its extraction carries 10.7 fF of coupling in run r14 against 6.7 fF in run r13 (15.1 fF against 12.3 fF in all), since two signal nets run beside it where run r13 had one, and the slew at ``clkbuf_0_clk/A`` is 42.9 ps against 33.6 ps.
+The skew between the runs is therefore set by the routed neighbours of that one net; a non-default spacing rule on the top of the tree would shield it, and has not been tried.
 The worst tree pin is 52.3 ps at SS (run r13: 59.2 ps, at an ``hclk`` leaf input); ``hclk``'s worst is now 47.1 ps.
 The SRAM clock pins lie from 24.4 ps ahead to 10.8 ps behind the registers that feed them, against the intended 20 ps ahead.
 The scan shift passed through all 16 chains (15,939 flops), and the four-state check passed on ``6_final.v``.

@@ -144,7 +144,7 @@ Open:
 * The ECO trial with work to do ran on run r11's database, not on the release 1.1 database, where the 880 MHz round found no setup or hold to repair (+10.1 ps at the start).
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, about 200 ps at SS, so the check judges the registers and reports each gate's lead.
 * The SRAM clock pins of run r14's final database lie from 24.4 ps ahead to 10.8 ps behind the registers that feed them, against the intended 20 ps ahead.
-* The `clk` register skew at SS, 48.6 ps on run r14's 850 MHz database and 49.3 ps on its 880 MHz database, is 1.4 and 0.7 ps inside the target (run r13: 43.3 ps); where the 5.3 ps between the two runs comes from has not been read.
+* The `clk` register skew at SS, 48.6 ps on run r14's 850 MHz database and 49.3 ps on its 880 MHz database, is 1.4 and 0.7 ps inside the target (run r13: 43.3 ps). The 5.3 ps between the two runs is set above the clock gates: the net that feeds the gated part of the tree carries 4.0 fF more coupling in run r14's extraction, which makes every stream branch about 5 ps later (runs/r14_signoff.rst, Own checks). A spacing rule on the top of the tree has not been tried.
 * The main route of run r14 kept one M6 marker through its last 54 iterations and took 55 minutes longer than run r13's; the post-route route then cleared it. The route stages now stop after 20 iterations and route the nets of a left marker again (`flow/route_residue.tcl`, commit `939846a`); its parsing was tried on run r14's reports, and no flow has run it yet.
 
 ## Release 1.0
