@@ -74,3 +74,26 @@ The change list, the count and the proof::
 
 Re-reading the extracted wires warned on 72 pins (STA-1651) whose nets the hold buffers had split, whose new parts keep their placement estimates.
 The trial ran on run r11's database, not on the release 1.1 database, and the slew repair found nothing to repair on it.
+
+Repair steps on run r14's database
+----------------------------------
+
+The trial above found no slew to repair, so a second set of trial constraints, ``tests/cases/func_920_slew_trial.sdc``, adds a data slew limit of 260 ps to the 920 MHz constraints (the Liberty limit is 320 ps).
+On run r14's 850 MHz database at SS, ``runs/probes/trial_slew_limits.tcl`` counted 0 pins over 300 ps, 21 over 280 ps, 45 over 260 ps, 224 over 240 ps and 3,019 over 200 ps.
+The round's first four steps ran on a copy of that database (variant ``ecotrial3r14``, ``ECO880_SETUP_SEQUENCE=vt_swap,sizeup``, ``ECO880_HOLD_MARGIN=5``): ``eco880-start``, ``eco880-timing ECO880_STAGE=start``, ``eco880-repair`` and ``eco880-timing ECO880_STAGE=placed``.
+The route, final database, change list, count and ``equiv`` did not run on it, since the next ``make signoff`` held the machine's memory.
+
+Each of the three repairs had work, and the round stayed far inside its limit::
+
+    [INFO FLW-0980] eco_repair: before_setup_wns_ps -36.7
+    [INFO FLW-0981] eco_repair: after setup repair, 75 instances touched of 3087 allowed (touched 75 added 0 resized 5 swapped 70 moved 0 removed 0)
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+    [INFO FLW-0981] eco_repair: after hold repair, 76 instances touched of 3087 allowed (touched 76 added 1 resized 5 swapped 70 moved 0 removed 0)
+    [INFO FLW-0984] eco_repair: 45 slew and capacitance violations after the timing repair
+    [INFO RSZ-0038] Inserted 57 buffers in 40 nets.
+    [INFO FLW-0981] eco_repair: after legalization, 138 instances touched of 3087 allowed (touched 138 added 58 resized 10 swapped 70 moved 1 removed 0)
+    [INFO FLW-0980] eco_repair: after_setup_wns_ps 5.1
+
+The repair's own session then read no slew or capacitance violation, but the timing of the repaired database on the start's extracted wires read 10 slew violations at SS in ``func``.
+That session annotates each net that a buffer split with the whole net's extracted wire, so the drivers of the split nets see their old load; the routed and extracted database of a full round decides it.
+Setup on the start's wires read +5.1 ps at SS, hold +6.4 ps at FF in both modes.
