@@ -95,5 +95,6 @@ Each of the three repairs had work, and the round stayed far inside its limit::
     [INFO FLW-0980] eco_repair: after_setup_wns_ps 5.1
 
 The repair's own session then read no slew or capacitance violation, but the timing of the repaired database on the start's extracted wires read 10 slew violations at SS in ``func``.
-That session annotates each net that a buffer split with the whole net's extracted wire, so the drivers of the split nets see their old load; the routed and extracted database of a full round decides it.
+That session warned on 964 pins of the start's extraction (STA-1651) that are no longer on the net the extraction names, the nets that the repair split.
+Read as it was written, each split net keeps its whole extracted wire, so its driver would see its old load; that is a reading of the warnings, not a measurement, and the extraction of a routed round decides it.
 Setup on the start's wires read +5.1 ps at SS, hold +6.4 ps at FF in both modes.
