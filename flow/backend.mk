@@ -44,8 +44,13 @@ export CAP_MARGIN = 10
 # 64th and took 55 minutes longer than run r13's, and its post-route route, of 64
 # iterations, cleared it at the 28th.
 # The post-route and ECO routes keep 64 iterations and then route the residue the same way.
+# In run r15 the main route's two residue rounds each ran the router over the whole die
+# again (27 minutes each) and left the same marker, which the post-route route then
+# cleared in 4 iterations, as run r14's had; so the main route now only reports what it
+# leaves, and the post-route route, which always follows it, clears it.
 export DETAILED_ROUTE_END_ITERATION = 20
 export ROUTE_RESIDUE_ROUNDS = 2
+export ROUTE_MAIN_RESIDUE_ROUNDS = 0
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_post.tcl
 
 # Finishing

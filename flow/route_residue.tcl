@@ -53,9 +53,12 @@ proc route_residue_count {report} {
 
 # Remove the wires of the violating signal nets and route again, until none is left
 # route_args are the arguments of detailed_route, and write the report again.
-proc route_residue {report route_args} {
+# rounds defaults to ROUTE_RESIDUE_ROUNDS.
+proc route_residue {report route_args {rounds {}}} {
   set block [ord::get_db_block]
-  set rounds $::env(ROUTE_RESIDUE_ROUNDS)
+  if {$rounds eq {}} {
+    set rounds $::env(ROUTE_RESIDUE_ROUNDS)
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
     set count [route_residue_count $report]
     if {$count == 0} {

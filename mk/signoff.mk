@@ -26,12 +26,13 @@ TIMED = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f "%C: %e s, %M kB peak"
 
 # Release run: both databases, the sign-off of each and their hand-off views
 # The 850 MHz database is built first, then the 880 MHz ECO round on a copy of it, alone,
-# because its router takes about 40 GB. Then three chains run side by side, since no
-# router runs in any of them: the 850 MHz sign-off; the 880 MHz sign-off and its views;
-# and the 850 MHz views. In run r13 the round's route beside the 850 MHz sign-off left
-# 7 GB free of 47 GB. Every step runs even when a sign-off fails, so that the run reports
-# all of them, and make fails at the end if any did. Each chain writes its own log, and
-# every step's time and memory go to $(SIGNOFF_TIMES).
+# because its router takes about 40 GB. Then the 850 MHz sign-off and, after it, the 880 MHz
+# sign-off and its views run in one chain, with the 850 MHz views beside them. One sign-off
+# run at -j 6 takes up to 31 GB of the machine's 47 GB in all its sessions together, and in
+# run r15 the two side by side ran out of memory, so the sign-offs run one at a time.
+# Every step runs even when a sign-off fails, so that the run reports all of them, and
+# make fails at the end if any did. Each chain writes its own log, and every step's time and
+# memory go to $(SIGNOFF_TIMES); /usr/bin/time reads the largest single session, not the sum.
 SIGNOFF_RELEASE_ARGS ?= -j 8 --record
 SIGNOFF_RELEASE_ECO_ARGS ?= -j 6 --record
 SIGNOFF_CHAINS = signoff-chain-850 signoff-chain-880 signoff-chain-views
@@ -48,12 +49,15 @@ signoff:
 	@status=0; \
 	echo "signoff: round-880, log in $(call SIGNOFF_CHAIN_LOG,round-880)"; \
 	{ $(call signoff_step,eco880,eco880); } > $(call SIGNOFF_CHAIN_LOG,round-880) 2>&1; \
-	pids=""; \
-	for chain in $(SIGNOFF_CHAINS); do \
-	  echo "signoff: $$chain, log in $(call SIGNOFF_CHAIN_LOG,$$chain)"; \
-	  $(SIGNOFF_MAKE) $$chain > $(call SIGNOFF_CHAIN_LOG,$$chain) 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
+	echo "signoff: signoff-chain-850, then signoff-chain-880, logs in $(call SIGNOFF_CHAIN_LOG,signoff-chain-850) and $(call SIGNOFF_CHAIN_LOG,signoff-chain-880)"; \
+	{ chains=0; \
+	  $(SIGNOFF_MAKE) signoff-chain-850 > $(call SIGNOFF_CHAIN_LOG,signoff-chain-850) 2>&1 || chains=1; \
+	  $(SIGNOFF_MAKE) signoff-chain-880 > $(call SIGNOFF_CHAIN_LOG,signoff-chain-880) 2>&1 || chains=1; \
+	  exit $$chains; } & \
+	pids="$$!"; \
+	echo "signoff: signoff-chain-views beside them, log in $(call SIGNOFF_CHAIN_LOG,signoff-chain-views)"; \
+	$(SIGNOFF_MAKE) signoff-chain-views > $(call SIGNOFF_CHAIN_LOG,signoff-chain-views) 2>&1 & \
+	pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for chain in round-880 $(SIGNOFF_CHAINS); do grep -E "^signoff: step |^SIGNOFF " $(call SIGNOFF_CHAIN_LOG,$$chain); done; \
 	cat $(SIGNOFF_TIMES); \
