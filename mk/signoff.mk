@@ -28,8 +28,8 @@ TIMED = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f "%C: %e s, %M kB peak"
 # The 850 MHz database is built first, then the 880 MHz ECO round on a copy of it, alone,
 # because its router takes about 40 GB. Then the 850 MHz sign-off and, after it, the 880 MHz
 # sign-off and its views run in one chain, with the 850 MHz views beside them. One sign-off
-# run at -j 6 takes up to 31 GB of the machine's 47 GB in all its sessions together, and in
-# run r15 the two side by side ran out of memory, so the sign-offs run one at a time.
+# run at -j 6 takes up to 30 GiB of the machine's 47 GiB in all its sessions together, and
+# in run r15 the two side by side ran out of memory, so the sign-offs run one at a time.
 # Every step runs even when a sign-off fails, so that the run reports all of them, and
 # make fails at the end if any did. Each chain writes its own log, and every step's time and
 # memory go to $(SIGNOFF_TIMES); /usr/bin/time reads the largest single session, not the sum.

@@ -150,3 +150,13 @@ A record of each run that decided something is beside this table.
      - 0 router markers (33,334 after pass 0; one M6 marker from the 8th to the 64th iteration, cleared by the post-route route); sign-off drc with no judged marker
      - 102,929 (2,005 hold buffers)
      - 14,939
+   * - r15
+     - ``c5aa8fd``, one ``make signoff`` from a clean checkout of ``3785f02`` (route residue), without a stop
+     - 850 MHz database: SIGNOFF PASS, own final checks 9 of 9; 880 MHz database by round 1 (4 instances): own final checks 9 of 9, sign-off killed out of memory beside the 850 MHz one, run again by hand: SIGNOFF PASS, 29 passed
+     - +34.7 (sign-off, SS)
+     - 0
+     - +26.8 SS, +6.4 FF (sign-off)
+     - 0
+     - 0 router markers (one M6 marker left by the main route and its two residue rounds, cleared by the post-route route); sign-off drc with no judged marker
+     - 102,929 (2,005 hold buffers)
+     - 14,939
