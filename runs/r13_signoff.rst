@@ -3,7 +3,7 @@ Run r13: make signoff of the release 1.1 candidate
 
 Run r13 is one ``make signoff`` in a fresh clone of commit ``cbc52a5``, with an empty ``build/``.
 It built the 850 MHz database from the frozen RTL ``c5aa8fd`` and signed it off, and the sign-off failed on ``equiv``, ``rtl`` and ``gatesim``, which a scan repeater had broken.
-The 880 MHz chain was stopped by hand during its round's route (below), so release 1.1 is not signed off, and the figures here are a candidate's.
+The 880 MHz chain was stopped during its round's route (below), so release 1.1 is not signed off, and the figures here are a candidate's.
 
 Flow
 ----
@@ -137,7 +137,7 @@ The SRAM clock pins lie from 24.1 ps ahead to 9.7 ps behind the registers that f
 -------------
 
 The round started from +0.7 ps of setup at 880 MHz, swapped one cell to SLVT, and its slew repair, which now runs in every round, added 6 buffers on pins within its 10% margin of the slew limit.
-Its route then ran beside the 850 MHz sign-off, and with 39 GB of the machine's 47 GB in use the chain was stopped by hand.
+Its route then ran beside the 850 MHz sign-off, and with 39 GB of the machine's 47 GB in use the chain was stopped.
 ``make signoff`` now runs the round alone before the three chains (commit ``a0a0725``).
 No 880 MHz database of release 1.1 exists yet.
 

@@ -3,7 +3,7 @@ Run r14: make signoff of the release 1.1 candidate with a second setup pass
 
 Run r14 is a ``make signoff`` in a fresh clone of commit ``664f199``, with an empty ``build/``.
 That commit is run r13's flow with the scan repeater fix of ``a0a0725`` and a second setup repair pass at the tree stage (runs/r13_signoff.rst, "Setup repair at the tree stage").
-The run was stopped by hand twice.
+The run was stopped twice.
 The first stop came at the start of the final stage, when the post-route route was thought to have kept a router marker (below); it had cleared it.
 The run was resumed in the same clone with ``make signoff SIGNOFF_STAGES=final``, which runs the final stage and then everything that ``make signoff`` runs after the stages, in the same order.
 The second stop came at the start of the 880 MHz round's final stage (880 MHz round, below).
@@ -79,7 +79,7 @@ Its slew repair, which runs in every round, added 4 buffers on 2 nets within its
     [INFO FLW-0993] eco_route: 4 instances and 6 nets to route again
 
 Its route of the 6 nets ended with no marker after about 35 minutes, alone on the machine.
-The ``make signoff`` was stopped by hand as the round's final stage began, so that the 850 MHz sign-off could start at once; the round's remaining steps (final database, timing, change list, count) then ran by hand beside it, and the 880 MHz chain (``signoff-chain-880``) after them, each the step that ``make signoff`` runs.
+The ``make signoff`` was stopped as the round's final stage began, so that the 850 MHz sign-off could start at once; the round's remaining steps (final database, timing, change list, count) then ran as separate steps beside it, and the 880 MHz chain (``signoff-chain-880``) after them, each the step that ``make signoff`` runs.
 The round's count and change list::
 
     change_list: round 1 touched 4 of 102929 frozen cells (0.00%): 4 added, 0 resized, 0 swapped, 0 moved, 0 removed

@@ -189,7 +189,7 @@ Its final checks then ran and passed 9 of 9 steps, and its hand-off views were w
 Run alone afterwards, one sign-off run at ``-j 6`` took up to 30 GiB in all its sessions together, read from ``free`` every 20 s from its 4th to its 8th minute; ``/usr/bin/time`` had read 12.2 GB, the largest single session.
 Since commit ``b46616e`` ``make signoff`` runs the two sign-offs one after the other, with the 850 MHz views beside them; that has not run yet.
 
-The step ``eco880-signoff-only`` was then run again by hand in the clone with the arguments that ``make signoff`` gives it, with no other sign-off beside it (the 850 MHz chain's last final checks and a CI run of the project were)::
+The step ``eco880-signoff-only`` was then run again on its own in the clone with the arguments that ``make signoff`` gives it, with no other sign-off beside it (the 850 MHz chain's last final checks and a CI run of the project were)::
 
     make eco880-signoff-only ECO880_SIGNOFF_ARGS="-j 6 --record"
 
@@ -220,5 +220,5 @@ The hand-off views of both databases were written in the run (``handoff-database
 Standing
 --------
 
-Both databases of ``3785f02`` meet every target of the release, and each sign-off ended in SIGNOFF PASS, but the 880 MHz one only when run again by hand, so run r15 is not the one uninterrupted ``make signoff`` that a release names.
+Both databases of ``3785f02`` meet every target of the release, and each sign-off ended in SIGNOFF PASS, but the 880 MHz one only when run again on its own, so run r15 is not the one uninterrupted ``make signoff`` that a release names.
 The change that followed it (``b46616e``) runs the two sign-offs one after the other and drops the main route's residue rounds; it changes no database that the stages build up to the main route, and it has not run.

@@ -132,7 +132,7 @@ A record of each run that decided something is beside this table.
      - not read
    * - r13
      - ``c5aa8fd``, ``make signoff`` from a clean checkout of ``cbc52a5``
-     - 850 MHz database and its views; SIGNOFF FAIL on ``equiv``, ``rtl`` and ``gatesim`` (a scan repeater, fixed in ``a0a0725``); own final checks pass; the 880 MHz chain stopped by hand
+     - 850 MHz database and its views; SIGNOFF FAIL on ``equiv``, ``rtl`` and ``gatesim`` (a scan repeater, fixed in ``a0a0725``); own final checks pass; the 880 MHz chain stopped
      - +28.4 (sign-off, SS)
      - 0
      - +27.4 SS, +6.1 FF (sign-off)
@@ -152,7 +152,7 @@ A record of each run that decided something is beside this table.
      - 14,939
    * - r15
      - ``c5aa8fd``, one ``make signoff`` from a clean checkout of ``3785f02`` (route residue), without a stop
-     - 850 MHz database: SIGNOFF PASS, own final checks 9 of 9; 880 MHz database by round 1 (4 instances): own final checks 9 of 9, sign-off killed out of memory beside the 850 MHz one, run again by hand: SIGNOFF PASS, 29 passed
+     - 850 MHz database: SIGNOFF PASS, own final checks 9 of 9; 880 MHz database by round 1 (4 instances): own final checks 9 of 9, sign-off killed out of memory beside the 850 MHz one, run again on its own: SIGNOFF PASS, 29 passed
      - +34.7 (sign-off, SS)
      - 0
      - +26.8 SS, +6.4 FF (sign-off)

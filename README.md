@@ -13,7 +13,7 @@ One `make signoff` from a clean checkout of `4892762` (run r10, runs/r09_release
 The project's own final checks of that release passed on both databases.
 `signoff/pending` was empty for that release.
 Release 1.1 is not yet declared.
-Its newest candidate, commit `3785f02`, has both databases signed off: run r15, one `make signoff` from a clean checkout without a stop, ended in SIGNOFF PASS for `trace_compressor`, but its sign-off of the 880 MHz database ran out of memory beside the 850 MHz one, and that step, run again by hand with no other sign-off beside it, ended in SIGNOFF PASS for `trace_compressor_eco`, 29 passed (Release 1.1, in progress).
+Its newest candidate, commit `3785f02`, has both databases signed off: run r15, one `make signoff` from a clean checkout without a stop, ended in SIGNOFF PASS for `trace_compressor`, but its sign-off of the 880 MHz database ran out of memory beside the 850 MHz one, and that step, run again on its own with no other sign-off beside it, ended in SIGNOFF PASS for `trace_compressor_eco`, 29 passed (Release 1.1, in progress).
 Since then `make signoff` runs the two sign-offs one after the other (commit `b46616e`), so the release wants one more `make signoff`.
 The table below is release 1.0's; release 1.1's figures are in its own section.
 
@@ -108,7 +108,7 @@ Release 1.1 redesigns the core clock tree from release 1.0's placement and takes
 It changes no RTL.
 Run r15 (runs/r15_signoff.rst) is one `make signoff` of commit `3785f02` from a clean checkout, run without a stop; it took 5 h 14 min.
 Its 850 MHz database has SIGNOFF PASS (28 checks passed, none failed) and the project's final checks passed 9 of 9 steps (final check, four-state check, scan shift, hold buffer count and clock tree check, with their bad cases).
-Its 880 MHz database, made by ECO round 1 on a copy of it (4 slew buffers, 0.004% of the instances; change list `eco/round1_changes.txt`), passed its final checks, 9 of 9 steps with the macros held to the 850 MHz database, in the run; its sign-off was killed out of memory beside the 850 MHz one, and, run again by hand with no other sign-off beside it, ended in SIGNOFF PASS for `trace_compressor_eco` (29 passed).
+Its 880 MHz database, made by ECO round 1 on a copy of it (4 slew buffers, 0.004% of the instances; change list `eco/round1_changes.txt`), passed its final checks, 9 of 9 steps with the macros held to the 850 MHz database, in the run; its sign-off was killed out of memory beside the 850 MHz one, and, run again on its own with no other sign-off beside it, ended in SIGNOFF PASS for `trace_compressor_eco` (29 passed).
 Run r14 (runs/r14_signoff.rst), a `make signoff` of commit `664f199` stopped and resumed twice, built the same database up to global route and signed both databases off with the same figures within 0.1 ps.
 Runs r11 (runs/r11_clock_tree.rst), r12 (runs/r12_balanced_tree.rst) and r13 (runs/r13_signoff.rst) record the tree work and the candidate whose sign-off failed `equiv` on a scan repeater (fixed in `a0a0725`).
 
@@ -125,7 +125,7 @@ Runs r11 (runs/r11_clock_tree.rst), r12 (runs/r12_balanced_tree.rst) and r13 (ru
 | 880 MHz database: setup at SS, round share (sign-off `slack`, `scripts/eco_count.py`) | +16.9 ps, 0 of 105,929 instances | +9.3 ps (an SRAM read path, an estimate), 4 of 102,929 instances | +9.3 ps (an SRAM read path, an estimate), 4 of 102,929 instances | signed off; each round at most 3%, all at most 6% |
 
 Release 1.0's tree-stage figures are of its tree rebuilt from its placement in run r11.
-Run r15's 880 MHz sign-off figures are from its sign-off run again by hand.
+Run r15's 880 MHz sign-off figures are from its sign-off run again on its own.
 Power and the IR drop rest on the typical-only SRAM view and are estimates.
 
 Closed so far:
@@ -140,7 +140,7 @@ Closed so far:
 
 Open:
 
-* Release 1.1 is not yet declared. Run r15's `make signoff` of `3785f02` failed one step, the 880 MHz sign-off, which the out-of-memory killer stopped while it ran beside the 850 MHz one; run again by hand with no other sign-off beside it, it ended in SIGNOFF PASS for `trace_compressor_eco` (29 passed). `make signoff` now runs the two sign-offs one after the other (commit `b46616e`), which has not run yet, so the release wants one more `make signoff`.
+* Release 1.1 is not yet declared. Run r15's `make signoff` of `3785f02` failed one step, the 880 MHz sign-off, which the out-of-memory killer stopped while it ran beside the 850 MHz one; run again on its own with no other sign-off beside it, it ended in SIGNOFF PASS for `trace_compressor_eco` (29 passed). `make signoff` now runs the two sign-offs one after the other (commit `b46616e`), which has not run yet, so the release wants one more `make signoff`.
 * Release 1.0's clock network power was not recorded, and measuring it needs release 1.0's database rebuilt (`make signoff` of `4892762`), which has not run.
 * The trial ECO round with setup, hold and slew work has not run whole on a release 1.1 candidate's database, where the 880 MHz round finds no setup or hold to repair (+10.8 ps at the start on run r15). A whole trial round at 920 MHz, with its change list, count and `equiv`, ran on run r11's database; the repair steps of a round at 920 MHz with a 260 ps slew limit ran on run r14's database, the same as run r15's up to global route, and repaired setup (-36.7 to +5.1 ps), hold (1 buffer) and slew (57 buffers on 40 nets), 138 of 3,087 instances (runs/eco_trial.rst). Its route, change list, count and `equiv` need the router's 40 GB and have not run.
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, about 200 ps at SS, so the check judges the registers and reports each gate's lead.
