@@ -215,6 +215,7 @@ The final checks on the 880 MHz database, with the macros held to the 850 MHz da
     check_clock_tree: PASS, clk skew within 50.0 ps at slow and every tree pin within 60.0 ps
 
 The ``clk`` register skew at SS is 49.3 ps there, 0.7 ps inside the target, as on run r14's 880 MHz database.
+The step run again on its own ran the same final checks after its sign-off, and they passed 9 of 9 steps again (``signoff: accepted``).
 The hand-off views of both databases were written in the run (``handoff-database`` and ``eco880-handoff``).
 
 Standing
