@@ -160,3 +160,13 @@ A record of each run that decided something is beside this table.
      - 0 router markers (one M6 marker left by the main route and its two residue rounds, cleared by the post-route route); sign-off drc with no judged marker
      - 102,929 (2,005 hold buffers)
      - 14,939
+   * - r16
+     - ``c5aa8fd``, one ``make signoff`` from a clean checkout of ``bbb33c3`` (release 1.1), without a stop
+     - 850 MHz database: SIGNOFF PASS, 28 passed, own final checks 9 of 9; 880 MHz database by round 1 (4 instances): SIGNOFF PASS, 29 passed, own final checks 9 of 9; ``signoff: every step passed``
+     - +34.3 (sign-off, SS)
+     - 0
+     - +26.8 SS, +6.4 FF (sign-off)
+     - 0
+     - 0 router markers (one M6 marker left by the main route, cleared by the post-route route); sign-off drc with no judged marker
+     - 102,929 (2,005 hold buffers)
+     - 14,939

@@ -5,17 +5,13 @@ Eight streams are filtered, predicted and encoded, packed up to six tokens a cyc
 Software programs it over a 32-bit AHB-Lite slave on the debug fabric clock.
 It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for 850 MHz and moved to 880 MHz by timing ECO rounds on the routed 850 MHz database.
 
-![Routed layout of run r15 (commit 3785f02) by unit, drawn by flow/unit_image.py from 6_final.odb](runs/r15_units.png)
+![Routed layout of run r15 (commit 3785f02, the same design as release 1.1 up to global route) by unit, drawn by flow/unit_image.py from 6_final.odb](runs/r15_units.png)
 
-Release 1.0 (commit `4892762`) has both databases **signed off**.
-The RTL is frozen at `c5aa8fd` (Specification, RTL freeze).
-One `make signoff` from a clean checkout of `4892762` (run r10, runs/r09_release.rst) built the 850 MHz database, ran the whole sign-off on it with SIGNOFF PASS, ran the 880 MHz ECO round on a copy and ran the whole sign-off of that with SIGNOFF PASS, then wrote the hand-off views of both.
-The project's own final checks of that release passed on both databases.
-`signoff/pending` was empty for that release.
-Release 1.1 is not yet declared.
-Its newest candidate, commit `3785f02`, has both databases signed off: run r15, one `make signoff` from a clean checkout without a stop, ended in SIGNOFF PASS for `trace_compressor`, but its sign-off of the 880 MHz database ran out of memory beside the 850 MHz one, and that step, run again on its own with no other sign-off beside it, ended in SIGNOFF PASS for `trace_compressor_eco`, 29 passed (Release 1.1, in progress).
-Since then `make signoff` runs the two sign-offs one after the other (commit `b46616e`), so the release wants one more `make signoff`.
-The table below is release 1.0's; release 1.1's figures are in its own section.
+Release 1.1 is commit `bbb33c3`, and both its databases are **signed off**.
+One `make signoff` from a clean checkout of `bbb33c3`, run without a stop (run r16, runs/r16_signoff.rst), built the 850 MHz database and ran the whole sign-off on it with SIGNOFF PASS (28 passed), ran the 880 MHz ECO round on a copy and ran the whole sign-off of that with SIGNOFF PASS (29 passed), ran the project's own final checks on both (9 of 9 steps each), and wrote the hand-off views of both; it ended `signoff: every step passed` after 5 h 06 min.
+`signoff/pending` is empty.
+Release 1.1 redesigns the core clock tree and takes the hold buffers, cells and margin that it recovers; it changes no RTL, which is frozen at `c5aa8fd` (Specification, RTL freeze). Its figures are in the section Release 1.1 below.
+Release 1.0 is commit `4892762` (run r10, runs/r09_release.rst), and it stays buildable from its commit. The table below is release 1.0's.
 
 ## Targets and results
 
@@ -99,28 +95,26 @@ Each has been seen to fail on a bad input kept in `tests/cases/`.
 Both modes' SDC limit the clock path slew to 60 ps, and `make final-checks` measures the clock trees of the final database at SS, TT and FF in `func` and `shift`, one session each (`scripts/clock_tree_report.tcl`): the latency of every register, clock-gate and SRAM clock pin, each gated branch, and the slew at every tree pin.
 `scripts/check_clock_tree.py` fails where the `clk` register skew at SS is over 50 ps or a tree pin is over 60 ps, and `scripts/count_cells.py` fails a database with more than 2,550 hold buffers.
 Release 1.0 (run r10) was signed off before these checks existed.
-On run r11's final database both failed (61.4 ps of skew, 20 pins up to 74.0 ps, 3,094 hold buffers). On the signed-off 850 MHz databases of runs r14 and r15 both passed (2,005 hold buffers; 48.6 ps of `clk` register skew at SS, worst tree pin 52.3 ps at SS), and on their 880 MHz databases (49.3 ps); their bad cases in `tests/cases` fail on the figure that each breaks.
+On run r11's final database both failed (61.4 ps of skew, 20 pins up to 74.0 ps, 3,094 hold buffers). On the signed-off 850 MHz databases of runs r14, r15 and r16 (release 1.1) both passed (2,005 hold buffers; 48.6 ps of `clk` register skew at SS, worst tree pin 52.3 ps at SS), and on their 880 MHz databases (49.3 ps); their bad cases in `tests/cases` fail on the figure that each breaks.
 A miss of an own check stands in `signoff/pending` under a key without a colon.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 redesigns the core clock tree from release 1.0's placement and takes the hold buffers, cells and margin that the tree recovers, on both databases.
-It changes no RTL.
-Run r15 (runs/r15_signoff.rst) is one `make signoff` of commit `3785f02` from a clean checkout, run without a stop; it took 5 h 14 min.
+Release 1.1 is commit `bbb33c3`. It redesigns the core clock tree from release 1.0's placement and takes the hold buffers, cells and margin that the tree recovers, on both databases; it changes no RTL.
+Run r16 (runs/r16_signoff.rst) is its one `make signoff` from a clean checkout, run without a stop, recorded with each step's time and peak memory; it took 5 h 06 min.
 Its 850 MHz database has SIGNOFF PASS (28 checks passed, none failed) and the project's final checks passed 9 of 9 steps (final check, four-state check, scan shift, hold buffer count and clock tree check, with their bad cases).
-Its 880 MHz database, made by ECO round 1 on a copy of it (4 slew buffers, 0.004% of the instances; change list `eco/round1_changes.txt`), passed its final checks, 9 of 9 steps with the macros held to the 850 MHz database, in the run; its sign-off was killed out of memory beside the 850 MHz one, and, run again on its own with no other sign-off beside it, ended in SIGNOFF PASS for `trace_compressor_eco` (29 passed).
-Run r14 (runs/r14_signoff.rst), a `make signoff` of commit `664f199` stopped and resumed twice, built the same database up to global route and signed both databases off with the same figures within 0.1 ps.
-Runs r11 (runs/r11_clock_tree.rst), r12 (runs/r12_balanced_tree.rst) and r13 (runs/r13_signoff.rst) record the tree work and the candidate whose sign-off failed `equiv` on a scan repeater (fixed in `a0a0725`).
+Its 880 MHz database, made by ECO round 1 on a copy of it (4 slew buffers, 0.004% of the instances; change list `eco/round1_changes.txt`), has SIGNOFF PASS of `signoff/trace_compressor_eco.toml` (29 passed), and its final checks passed 9 of 9 steps with the macros held to the 850 MHz database.
+Runs r11 to r15 (runs/r11_clock_tree.rst, runs/r12_balanced_tree.rst, runs/r13_signoff.rst, runs/r14_signoff.rst, runs/r15_signoff.rst) record the tree work and the candidates before it.
 
-| Figure | Release 1.0 (r10) | Run r14 | Run r15 | Target |
+| Figure | Release 1.0 (r10) | Run r15 | Release 1.1 (r16) | Target |
 |---|---|---|---|---|
 | `clk` register skew at SS on the final database (`scripts/check_clock_tree.py`) | 58.0 ps at the tree stage (tree rebuilt in r11) | 48.6 ps | 48.6 ps (TT 43.2 ps, FF 40.0 ps); 880 MHz database 49.3 ps | at most 50 ps on the routed database |
 | Worst tree pin at SS, TT and FF, final database (`scripts/check_clock_tree.py`) | 108.9 ps at the tree stage | 52.3 ps, 47.4 ps, 46.5 ps | 52.3 ps, 47.4 ps, 46.5 ps (`clk`; `hclk` 47.1 ps at SS) | at most 60 ps at every corner and mode |
 | Hold buffers, final database (`scripts/count_cells.py`) | 5,109 | 2,005 | 2,005 | at most 2,550 |
 | Placed cells, final database | 105,929 | 102,929 | 102,929 | fewer than 105,929 |
 | Clock tree buffers and dummy loads, final database (`scripts/count_cells.py`) | 1,907 and 1,358 (tree rebuilt in r11) | 1,932 and 1,396 | 1,932 and 1,396 | |
-| Setup at SS, sign-off `slack` | +33.9 ps | +34.8 ps | +34.7 ps | no worse than +33.9 ps |
-| Hold at SS and FF, sign-off (`func`; `shift`) | +18.9 ps, +1.4 ps | +26.8 ps, +6.4 ps; +20.1 ps, +6.4 ps | +26.8 ps, +6.4 ps; +20.1 ps, +6.4 ps | at least 0 |
+| Setup at SS, sign-off `slack` | +33.9 ps | +34.7 ps | +34.3 ps | no worse than +33.9 ps |
+| Hold at SS and FF, sign-off (`func`; `shift`) | +18.9 ps, +1.4 ps | +26.8 ps, +6.4 ps; +20.1 ps, +6.4 ps | +26.8 ps, +6.4 ps; +19.5 ps, +6.4 ps | at least 0 |
 | Power at TT on the sign-off workload, and the clock network's share (sign-off `power`, estimates) | 92.37 mW, not recorded | 92.31 mW, 12.56 mW | 92.31 mW, 12.56 mW | no higher than 92.4 mW |
 | 880 MHz database: setup at SS, round share (sign-off `slack`, `scripts/eco_count.py`) | +16.9 ps, 0 of 105,929 instances | +9.3 ps (an SRAM read path, an estimate), 4 of 102,929 instances | +9.3 ps (an SRAM read path, an estimate), 4 of 102,929 instances | signed off; each round at most 3%, all at most 6% |
 
@@ -128,25 +122,25 @@ Release 1.0's tree-stage figures are of its tree rebuilt from its placement in r
 Run r15's 880 MHz sign-off figures are from its sign-off run again on its own.
 Power and the IR drop rest on the typical-only SRAM view and are estimates.
 
-Closed so far:
+Closed:
 
+* One `make signoff` of `bbb33c3` from a clean checkout ended in SIGNOFF PASS for `trace_compressor` and `trace_compressor_eco`, with the final checks, the clock tree check and the hold buffer count passing on both databases (run r16), and the 850 MHz and 880 MHz sign-offs now run one after the other.
 * The SDCs limit the clock path slew to 60 ps, and `make final-checks` measures the trees at every corner and mode and counts the hold buffers, each check with its bad cases.
 * The tree stage balances the ungated registers of `clk` against the stream branches (`flow/clock_balance.tcl`) and hangs the SRAMs again afterwards, and the global route repairs clock slew on its own routes (`flow/grt_clock_repair.tcl`).
-* The hold repair may use the HB delay cells, which took the hold buffers from 3,094 (run r11) to 2,005 (runs r14 and r15).
-* The scan chains are ordered by clock leaf at the tree stage, and a hop over 30 um starts with a buffer; a repeater that also feeds the function stays on its flop (`equiv` 6 of 6 on runs r14 and r15).
+* The hold repair may use the HB delay cells, which took the hold buffers from 3,094 (run r11) to 2,005 (runs r14 to r16).
+* The scan chains are ordered by clock leaf at the tree stage, and a hop over 30 um starts with a buffer; a repeater that also feeds the function stays on its flop (`equiv` 6 of 6 on runs r14 to r16).
 * The tree stage runs its setup repair twice, since the first pass ends at its iteration limit on scan-enable pins that sign-off does not time: setup at SS +34.8 ps on run r14 and +34.7 ps on run r15, against +28.4 ps on run r13.
-* The ECO round's slew repair runs in every round, clear of RSZ-0074: on the rounds of runs r14 and r15 it added 4 buffers on 2 nets; a trial round at 920 MHz with setup, hold and slew repair, its change list, count and `equiv` ran on a copy of run r11's database (runs/eco_trial.rst).
+* The ECO round's slew repair runs in every round, clear of RSZ-0074: on the rounds of runs r14 to r16 it added 4 buffers on 2 nets; a trial round at 920 MHz with setup, hold and slew repair, its change list, count and `equiv` ran on a copy of run r11's database (runs/eco_trial.rst).
 * `flow/unit_image.py` draws the routed units and macros with a legend; the picture above is run r15's routed database, and `runs/routed.png` stays release 1.0's routed view.
 
 Open:
 
-* Release 1.1 is not yet declared. Run r15's `make signoff` of `3785f02` failed one step, the 880 MHz sign-off, which the out-of-memory killer stopped while it ran beside the 850 MHz one; run again on its own with no other sign-off beside it, it ended in SIGNOFF PASS for `trace_compressor_eco` (29 passed). `make signoff` now runs the two sign-offs one after the other (commit `b46616e`), which has not run yet, so the release wants one more `make signoff`.
-* Release 1.0's clock network power was not recorded, and measuring it needs release 1.0's database rebuilt (`make signoff` of `4892762`), which has not run.
-* The trial ECO round with setup, hold and slew work has not run whole on a release 1.1 candidate's database, where the 880 MHz round finds no setup or hold to repair (+10.8 ps at the start on run r15). A whole trial round at 920 MHz, with its change list, count and `equiv`, ran on run r11's database; the repair steps of a round at 920 MHz with a 260 ps slew limit ran on run r14's database, the same as run r15's up to global route, and repaired setup (-36.7 to +5.1 ps), hold (1 buffer) and slew (57 buffers on 40 nets), 138 of 3,087 instances (runs/eco_trial.rst). Its route, change list, count and `equiv` need the router's 40 GB and have not run.
+* Release 1.0's clock network power was not recorded, and measuring it needs release 1.0's database rebuilt from `4892762`. That rebuild has reached global route, with release 1.0's figures there (setup +17.5 ps and hold +14.7 ps at SS, as in run r09); its route, final database and `power` check have not run.
+* The trial ECO round with setup, hold and slew work has not run whole on the release 1.1 database, where the 880 MHz round finds no setup or hold to repair (+10.8 ps at the start on run r15). A whole trial round at 920 MHz, with its change list, count and `equiv`, ran on run r11's database; the repair steps of a round at 920 MHz with a 260 ps slew limit ran on run r14's database, the same as run r15's up to global route, and repaired setup (-36.7 to +5.1 ps), hold (1 buffer) and slew (57 buffers on 40 nets), 138 of 3,087 instances (runs/eco_trial.rst). Its route, change list, count and `equiv` need the router's 40 GB and have not run.
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, about 200 ps at SS, so the check judges the registers and reports each gate's lead.
 * The SRAM clock pins of run r15's final database, as of run r14's, lie from 24.4 ps ahead to 10.8 ps behind the registers that feed them, against the intended 20 ps ahead.
-* The `clk` register skew at SS, 48.6 ps on the 850 MHz databases of runs r14 and r15 and 49.3 ps on run r15's 880 MHz database, is 1.4 and 0.7 ps inside the target (run r13: 43.3 ps). The 5.3 ps between the two runs is set above the clock gates: the net that feeds the gated part of the tree carries 4.0 fF more coupling in run r14's extraction, which makes every stream branch about 5 ps later (runs/r14_signoff.rst, Own checks). A spacing rule on the top of the tree has not been tried.
-* The main route of runs r14 and r15 left one M6 spacing marker beside the same column of `VSS` via stacks near the middle of the core, and in both the post-route route cleared it. In run r15 the route residue of `flow/route_residue.tcl` ran its two rounds on the main route, each over the whole die (27 minutes), and cleared nothing, so the route stage took 129.6 minutes. The main route now only reports its residue, and the post-route and ECO routes keep it (commit `b46616e`, not yet run). Why the router keeps that track beside the pad has not been read.
+* The `clk` register skew at SS, 48.6 ps on the 850 MHz databases of runs r14 to r16 and 49.3 ps on the 880 MHz databases of runs r15 and r16, is 1.4 and 0.7 ps inside the target (run r13: 43.3 ps). The 5.3 ps between the two runs is set above the clock gates: the net that feeds the gated part of the tree carries 4.0 fF more coupling in run r14's extraction, which makes every stream branch about 5 ps later (runs/r14_signoff.rst, Own checks). A spacing rule on the top of the tree has not been tried.
+* The main route of runs r14 to r16 left one M6 spacing marker beside the same column of `VSS` via-stack pads near the middle of the core, and in each the post-route route cleared it. Each pad, 0.168 x 0.054 um, sits between two M6 tracks and stands 0.053 um from the tracks beside it where the technology asks 0.072 um, so it closes four tracks over its length (runs/r16_signoff.rst, Flow). The main route now only reports its residue (route stage 72.5 minutes in run r16, against 129.6 with two residue rounds in run r15); the pads themselves are unchanged.
 
 ## Release 1.0
 
