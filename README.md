@@ -5,7 +5,7 @@ Eight streams are filtered, predicted and encoded, packed up to six tokens a cyc
 Software programs it over a 32-bit AHB-Lite slave on the debug fabric clock.
 It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for 850 MHz and moved to 880 MHz by timing ECO rounds on the routed 850 MHz database.
 
-![Routed layout of run r15 (commit 3785f02, the same design as release 1.1 up to global route) by unit, drawn by flow/unit_image.py from 6_final.odb](runs/r15_units.png)
+![Routed layout of run r16 (release 1.1, commit bbb33c3) by unit, drawn by flow/unit_image.py from 6_final.odb](runs/r16_units.png)
 
 Release 1.1 is commit `bbb33c3`, and both its databases are **signed off**.
 One `make signoff` from a clean checkout of `bbb33c3`, run without a stop (run r16, runs/r16_signoff.rst), built the 850 MHz database and ran the whole sign-off on it with SIGNOFF PASS (28 passed), ran the 880 MHz ECO round on a copy and ran the whole sign-off of that with SIGNOFF PASS (29 passed), ran the project's own final checks on both (9 of 9 steps each), and wrote the hand-off views of both; it ended `signoff: every step passed` after 5 h 06 min.
@@ -131,7 +131,7 @@ Closed:
 * The scan chains are ordered by clock leaf at the tree stage, and a hop over 30 um starts with a buffer; a repeater that also feeds the function stays on its flop (`equiv` 6 of 6 on runs r14 to r16).
 * The tree stage runs its setup repair twice, since the first pass ends at its iteration limit on scan-enable pins that sign-off does not time: setup at SS +34.8 ps on run r14 and +34.7 ps on run r15, against +28.4 ps on run r13.
 * The ECO round's slew repair runs in every round, clear of RSZ-0074: on the rounds of runs r14 to r16 it added 4 buffers on 2 nets; a trial round at 920 MHz with setup, hold and slew repair, its change list, count and `equiv` ran on a copy of run r11's database (runs/eco_trial.rst).
-* `flow/unit_image.py` draws the routed units and macros with a legend; the picture above is run r15's routed database, and `runs/routed.png` stays release 1.0's routed view.
+* `flow/unit_image.py` draws the routed units and macros with a legend; the picture above is run r16's routed database (release 1.1), and `runs/routed.png` stays release 1.0's routed view.
 
 Open:
 
