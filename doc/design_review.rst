@@ -158,7 +158,7 @@ Each row gives the finding, the run or report that settled it and what changed.
    * - P11
      - The ECO round's slew repair stopped with RSZ-0074 on run r08's database, and ``eco/repair.tcl`` runs it only on a violation, so a hand-off round script has an untried branch.
      - Reproduced on run r11's database with no violation to repair: ``repair_design`` builds its buffer trees from the global routes once the router holds the nets, and a routed database gives the router none. The round now estimates placement parasitics and reads the extracted wires again before ``repair_design``, which runs in every round, and ``eco/route.tcl`` routes the nets that the repair created with a whole global route.
-     - trial round at 920 MHz on a copy of run r11's database (runs/eco_trial.rst): setup -44.6 to +3.0 ps, 74 instances touched, count within 3%, ``equiv`` passed; repair steps at 920 MHz with a 260 ps slew limit on run r14's database: setup -36.7 to +5.1 ps, 1 hold buffer, 57 slew buffers, 138 instances (route, count and ``equiv`` not run)
+     - trial round at 920 MHz on a copy of run r11's database (runs/eco_trial.rst): setup -44.6 to +3.0 ps, 74 instances touched, count within 3%, ``equiv`` passed; repair steps at 920 MHz with a 260 ps slew limit on run r14's database: setup -36.7 to +5.1 ps, 1 hold buffer, 57 slew buffers, 138 instances (route, count and ``equiv`` not run); whole round at 920 MHz with the 260 ps slew limit on a copy of run r16's database (release 1.1): setup -36.7 to +4.3 ps, slew violations 45 to 0, 1 hold buffer, 57 slew buffers, 137 instances (0.13%), routed with no violation, count within 3%, ``equiv`` passed (estimates on the typical-only SRAM view)
    * - P12
      - The README's routed picture hides the macros and units under the routing, and ``runs/placed.png`` has no legend.
      - ``flow/unit_image.py`` draws each unit's cells, the SRAMs and faint routing with a legend; ``make final`` writes it beside the routed view.

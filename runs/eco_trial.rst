@@ -3,7 +3,9 @@ ECO round trial: RSZ-0074 reproduced and fixed, and a round with work to do
 
 The 880 MHz round of release 1.0 touched no instance, so its slew repair, which ``eco/repair.tcl`` then ran only on a violation, had stopped once with RSZ-0074 (run r08) and never run since.
 This trial runs the round's scripts on a copy of run r11's final database, timed at 920 MHz (``tests/cases/func_920_trial.sdc``), where it fails setup.
-The release 1.1 database was being built at the time, so the trial uses the newest routed database there was; it is a trial only, and no deliverable comes from it.
+The release 1.1 database was being built at the time, so the trial uses the newest routed database there was.
+The last section below runs a whole round on a copy of the release 1.1 database (run r16).
+Each is a trial only, and no deliverable comes from it.
 
 Reproduction and cause
 ----------------------
@@ -98,3 +100,90 @@ The repair's own session then read no slew or capacitance violation, but the tim
 That session warned on 964 pins of the start's extraction (STA-1651) that are no longer on the net the extraction names, the nets that the repair split.
 Read as it was written, each split net keeps its whole extracted wire, so its driver would see its old load; that is a reading of the warnings, not a measurement, and the extraction of a routed round decides it.
 Setup on the start's wires read +5.1 ps at SS, hold +6.4 ps at FF in both modes.
+
+Whole round on the release 1.1 database (run r16)
+-------------------------------------------------
+
+The whole round ran on a copy of run r16's 850 MHz database (commit bbb33c3, release 1.1), variant ``ecotrial3``, with ``tests/cases/func_920_slew_trial.sdc`` (920 MHz, data slew limit 260 ps), ``ECO880_SETUP_SEQUENCE=vt_swap,sizeup`` and ``ECO880_HOLD_MARGIN=8``.
+The steps were ``eco880-start``, ``eco880-timing ECO880_STAGE=start``, ``eco880-repair``, ``eco880-timing ECO880_STAGE=placed``, ``eco880-route``, ``eco880-final``, ``eco880-timing ECO880_STAGE=final``, ``eco880-changes ECO880_STAGE=final``, then ``eco880-count`` with ``ECO880_LISTS`` naming the trial's change list, and ``signoff run signoff/trace_compressor_eco.toml --only equiv -D variant=ecotrial3``.
+Nothing else ran on the machine meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 920 MHz
+     - Start
+     - Repaired, start's wires
+     - Final, extracted
+   * - setup at SS (``func``)
+     - -36.7 ps, TNS -1,065.1 ps
+     - +5.3 ps
+     - +4.3 ps
+   * - hold at SS (``func``, ``shift``)
+     - +26.8 ps, +29.5 ps
+     - +26.8 ps, +29.5 ps
+     - +26.8 ps, +29.3 ps
+   * - hold at FF (``func``, ``shift``)
+     - +6.4 ps, +6.4 ps
+     - +6.4 ps, +6.4 ps
+     - +7.6 ps, +7.6 ps
+   * - slew violations over 260 ps at SS (``func``)
+     - 45
+     - 10
+     - 0
+   * - capacitance violations
+     - 0
+     - 0
+     - 0
+
+Each of the three repairs had work::
+
+    [INFO FLW-0981] eco_repair: after setup repair, 74 instances touched of 3087 allowed (touched 74 added 0 resized 5 swapped 69 moved 0 removed 0)
+    [INFO RSZ-0046] Found 2 endpoints with hold violations.
+    [INFO FLW-0981] eco_repair: after hold repair, 75 instances touched of 3087 allowed (touched 75 added 1 resized 5 swapped 69 moved 0 removed 0)
+    [INFO FLW-0984] eco_repair: 45 slew and capacitance violations after the timing repair
+    [INFO RSZ-0038] Inserted 57 buffers in 40 nets.
+    [INFO FLW-0981] eco_repair: after legalization, 137 instances touched of 3087 allowed (touched 137 added 58 resized 10 swapped 69 moved 1 removed 0)
+
+The setup repair's SLVT swaps brought the hold slack of ``g_stream[2].u_predictor.u_sram_lo.u_macro/wdata_in[5]`` down to 1.9 ps in the repair's session, and the hold repair added one ``HB4xp67`` there.
+The worst hold endpoint at FF, ``u_buffer.u_sram_hi.u_macro/wdata_in[41]``, read 6.4 ps at the start, the same after the repair and 7.6 ps on the final extraction, so it stayed under the 8 ps margin and got no buffer; the repair's log lists its final worst endpoint at 8.4 ps and does not name that pin.
+The 10 slew violations that the repaired database showed on the start's wires are gone on the final extraction, as the reading of the STA-1651 warnings in the section above expected.
+
+The repair, the route and the final database::
+
+    [INFO FLW-0993] eco_route: 68 instances and 313 nets to route again
+    [INFO FLW-0994] eco_route: 49 wires removed, 57 changed nets without guides
+    [INFO FLW-0987] eco_route: 0 changed nets without guides after a whole global route
+    [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Peak memory
+   * - ``eco880-timing`` (start, four corner and mode sessions)
+     - 1 min 20 s
+     - 2.2 GB
+   * - ``eco880-repair``
+     - 4 min 04 s
+     - 4.6 GB
+   * - ``eco880-route``
+     - 29 min 14 s (detailed route 25 min 03 s)
+     - 38.3 GB
+   * - ``eco880-final``
+     - 6 min 23 s
+     - 3.9 GB
+
+The change list, the count and the proof::
+
+    change_list: SLVT 80 of 102987 cells (0.08%), 0 macros touched
+    eco_count: round 1 touched 0.13% of the frozen cells, limit 3%
+    eco_count: all 1 rounds touched 137, 0.13% of 102929, limit 6%
+    eco_count: PASS
+    eco_count: the bad case failed on the round limit, as it must
+    PASS  equiv        6 of 6 items passed, 33 s
+
+The 58 added cells are 57 slew buffers (13 ``BUFx16f``, 24 ``BUFx4f``, 8 ``BUFx6f``, 10 ``BUFx3`` and 2 ``BUFx2``) and the one hold buffer.
+The trial's SRAM timing uses the typical-only SRAM view, so its setup and hold figures at SS and FF are estimates.
+No sign-off ran on the trial's database beyond ``equiv``.

@@ -130,13 +130,16 @@ Closed:
 * The hold repair may use the HB delay cells, which took the hold buffers from 3,094 (run r11) to 2,005 (runs r14 to r16).
 * The scan chains are ordered by clock leaf at the tree stage, and a hop over 30 um starts with a buffer; a repeater that also feeds the function stays on its flop (`equiv` 6 of 6 on runs r14 to r16).
 * The tree stage runs its setup repair twice, since the first pass ends at its iteration limit on scan-enable pins that sign-off does not time: setup at SS +34.8 ps on run r14 and +34.7 ps on run r15, against +28.4 ps on run r13.
-* The ECO round's slew repair runs in every round, clear of RSZ-0074: on the rounds of runs r14 to r16 it added 4 buffers on 2 nets; a trial round at 920 MHz with setup, hold and slew repair, its change list, count and `equiv` ran on a copy of run r11's database (runs/eco_trial.rst).
+* The ECO round's slew repair runs in every round, clear of RSZ-0074: on the rounds of runs r14 to r16 it added 4 buffers on 2 nets.
+* A whole trial round ran on a copy of run r16's 850 MHz database (release 1.1), timed at 920 MHz with a 260 ps data slew limit, so that each repair had work (runs/eco_trial.rst).
+  Setup at SS went from -36.7 to +4.3 ps on the final extraction, and the 45 slew violations at SS fell to 0. The hold repair added 1 buffer, and hold at FF ended at +7.6 ps. The slew repair added 57 buffers on 40 nets.
+  The round touched 137 instances (0.13%, limit 3%) and routed with no violation in 29 minutes at 38.3 GB. The change list was written, `eco_count` passed with its bad case failing, and `equiv` passed 6 of 6.
+  The timing figures rest on the typical-only SRAM view and are estimates. No sign-off beyond `equiv` ran on the trial database.
 * `flow/unit_image.py` draws the routed units and macros with a legend; the picture above is run r16's routed database (release 1.1), and `runs/routed.png` stays release 1.0's routed view.
 
 Open:
 
 * Release 1.0's clock network power was not recorded, and measuring it needs release 1.0's database rebuilt from `4892762`. That rebuild has reached global route, with release 1.0's figures there (setup +17.5 ps and hold +14.7 ps at SS, as in run r09); its route, final database and `power` check have not run.
-* The trial ECO round with setup, hold and slew work has not run whole on the release 1.1 database, where the 880 MHz round finds no setup or hold to repair (+10.8 ps at the start on run r15). A whole trial round at 920 MHz, with its change list, count and `equiv`, ran on run r11's database; the repair steps of a round at 920 MHz with a 260 ps slew limit ran on run r14's database, the same as run r15's up to global route, and repaired setup (-36.7 to +5.1 ps), hold (1 buffer) and slew (57 buffers on 40 nets), 138 of 3,087 instances (runs/eco_trial.rst). Its route, change list, count and `equiv` need the router's 40 GB and have not run.
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, about 200 ps at SS, so the check judges the registers and reports each gate's lead.
 * The SRAM clock pins of run r15's final database, as of run r14's, lie from 24.4 ps ahead to 10.8 ps behind the registers that feed them, against the intended 20 ps ahead.
 * The `clk` register skew at SS, 48.6 ps on the 850 MHz databases of runs r14 to r16 and 49.3 ps on the 880 MHz databases of runs r15 and r16, is 1.4 and 0.7 ps inside the target (run r13: 43.3 ps). The 5.3 ps between the two runs is set above the clock gates: the net that feeds the gated part of the tree carries 4.0 fF more coupling in run r14's extraction, which makes every stream branch about 5 ps later (runs/r14_signoff.rst, Own checks). A spacing rule on the top of the tree has not been tried.
