@@ -146,15 +146,15 @@ Each row gives the finding, the run or report that settled it and what changed.
    * - P8
      - The ``clk`` skew of release 1.0 was read as 105.5 ps at SS, the latest late arrival less the earliest early one, which counts the 5% derates twice. Measured one way at every sink, its registers spread over 58.0 ps, 17.4 ps of it between the branch means, and 76 tree pins were over 60 ps, up to 108.9 ps at the root buffer's input on a 64 um wire from the ``clk`` port. The tree builder already puts each clock gate at its branch's centre, and the slow pins were leaf-buffer inputs on branch buffers 40 to 90 um from their loads.
      - The SDC limits the clock path slew to 60 ps. ``flow/clock_repair.tcl`` buffers the clock ports, moves far branch buffers toward their loads and sizes drivers. ``flow/clock_balance.tcl`` delays the ungated registers, which routing leaves 26 ps ahead of the stream branches, into the gated range, and ``flow/grt_clock_repair.tcl`` repairs clock slew on the global routes, which read within 3 ps of the routed slew. ``scripts/check_clock_tree.py`` judges skew and slew at every corner and mode of the final database. A clock gate's own pin leads its registers by its branch's delay (about 200 ps at SS), so the skew is judged over the registers and each gate's lead is reported.
-     - r11 (61.4 ps and 74.0 ps on the final database); r12 (33.9 ps and 52.8 ps at the tree stage, 37.8 ps and 51.8 ps at global route); r13 (43.3 ps and 59.2 ps on the final database at SS, both checks passing, on a database that failed ``equiv``); r14 (48.6 ps and 52.3 ps on the signed-off final database at SS, both checks passing); r15 (the same figures on the final database of one ``make signoff`` without a stop); r16 (release 1.1: the same figures, both checks passing on both databases)
+     - r11 (61.4 ps and 74.0 ps on the final database); r12 (33.9 ps and 52.8 ps at the tree stage, 37.8 ps and 51.8 ps at global route); r13 (43.3 ps and 59.2 ps on the final database at SS, both checks passing, on a database that failed ``equiv``); r14 (48.6 ps and 52.3 ps on the signed-off final database at SS, both checks passing); r15 (the same figures on the final database of one ``make signoff`` without a stop); r16 (release 1.1: the same figures, both checks passing on both databases); r17 (release 1.0's own final database: 64.2 ps and 95.5 ps at SS, 73 pins over 60 ps, both checks failing)
    * - P9
      - On the run r07 trial 3,352 of 6,234 hold buffers ended at scan inputs, where a chain hopped between leaves. On release 1.0's tree 9,064 of the 15,923 hops did, and the tree stage inserted 4,877 hold buffers.
      - The tree stage orders each chain by clock leaf (``flow/scan_reorder.tcl``), 2,173 hops between leaves, and ``scripts/count_cells.py`` fails the final database above 2,550 hold buffers. Of run r11's 3,094 hold buffers 1,593 sat behind input ports, all of them ``BUFx2``, since the platform bars the HB delay cells. The hold repairs may now use them.
      - r11 (3,094 hold buffers); r13 (1,939 on the final database, 1,866 of them ``HB4xp67``, hold +6.1 ps at FF; the database failed ``equiv``); r14 (2,005 on the signed-off final database, 1,917 of them ``HB4xp67``, hold +6.4 ps at FF); r15 (the same)
    * - P10
      - Release 1.0 carries 105,929 cells. Its tree, rebuilt from its placement in run r11, has 1,907 tree buffers and 1,358 dummy loads that the tree builder adds for balance.
-     - The tree's repair, the shorter scan hops and the delay cells cut the final database to 102,878 cells. Run r13's sign-off read setup +28.4 ps at SS, since the tree stage's setup repair ended at its iteration limit on scan-enable pins that only the flow times; the stage now runs it twice. On run r14 sign-off read 102,929 cells, 92.31 mW (12.56 mW in the clock network) and setup +34.8 ps at SS, against release 1.0's 105,929 cells, 92.37 mW and +33.9 ps. Release 1.0's clock network power was not recorded.
-     - r11 (103,981 cells, 92.49 mW); r13 (sign-off of a database that failed ``equiv``); r14 (850 MHz database signed off); r15 (850 MHz database signed off: 102,929 cells, 92.31 mW, +34.7 ps); r16 (release 1.1: 102,929 cells, 92.31 mW, 12.56 mW in the clock network, +34.3 ps)
+     - The tree's repair, the shorter scan hops and the delay cells cut the final database to 102,878 cells. Run r13's sign-off read setup +28.4 ps at SS, since the tree stage's setup repair ended at its iteration limit on scan-enable pins that only the flow times; the stage now runs it twice. On run r14 sign-off read 102,929 cells, 92.31 mW (12.56 mW in the clock network) and setup +34.8 ps at SS, against release 1.0's 105,929 cells, 92.37 mW and +33.9 ps. Release 1.0's clock network power was not recorded; its database rebuilt from ``4892762`` equals run r10 and takes 12.31 mW in the clock network, so release 1.1's designed tree costs 0.25 mW there, and its 3,104 fewer hold buffers save 0.32 mW.
+     - r11 (103,981 cells, 92.49 mW); r13 (sign-off of a database that failed ``equiv``); r14 (850 MHz database signed off); r15 (850 MHz database signed off: 102,929 cells, 92.31 mW, +34.7 ps); r16 (release 1.1: 102,929 cells, 92.31 mW, 12.56 mW in the clock network, +34.3 ps); r17 (release 1.0 rebuilt: 105,929 cells, 92.375 mW, 12.31 mW in the clock network)
    * - P11
      - The ECO round's slew repair stopped with RSZ-0074 on run r08's database, and ``eco/repair.tcl`` runs it only on a violation, so a hand-off round script has an untried branch.
      - Reproduced on run r11's database with no violation to repair: ``repair_design`` builds its buffer trees from the global routes once the router holds the nets, and a routed database gives the router none. The round now estimates placement parasitics and reads the extracted wires again before ``repair_design``, which runs in every round, and ``eco/route.tcl`` routes the nets that the repair created with a whole global route.

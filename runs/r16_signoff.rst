@@ -157,3 +157,4 @@ The SRAM clock pins lie from 24.4 ps ahead to 10.8 ps behind the registers that 
 The SLVT share of the 850 MHz database is 0 of 102,929 cells (LVT 24,975), and the scan shift passed through all 16 chains.
 
 Not run in this run: the trial ECO round with setup, hold and slew work on this database, and release 1.0's clock network power, whose rebuild reached global route beside this run (setup +17.5 ps and hold +14.7 ps at SS, as in run r09).
+Both ran after it: the trial round on a copy of this run's database (runs/eco_trial.rst), and the rebuild to its final database and ``power`` as run r17 (runs/r17_release10_rebuild.rst), whose clock network takes 12.31 mW against this run's 12.56 mW.

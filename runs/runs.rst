@@ -5,7 +5,7 @@ Each row is one run of the flow on the whole design at 850 MHz.
 Run r03, the bench, coverage and mutant checks, has a record of its own.
 Slack is the worst setup slack of ``clk`` at SS with placement parasitics and ideal clocks unless the stage says otherwise.
 A record of each run that decided something is beside this table.
-``runs/signoff.csv`` holds the figures of the last sign-off run of each configuration made with ``--record`` (run r10 for both), written by the sign-off command.
+``runs/signoff.csv`` holds the figures of the last sign-off run of each configuration made with ``--record`` (run r16 for both), written by the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +170,13 @@ A record of each run that decided something is beside this table.
      - 0 router markers (one M6 marker left by the main route, cleared by the post-route route); sign-off drc with no judged marker
      - 102,929 (2,005 hold buffers)
      - 14,939
+   * - r17
+     - ``c5aa8fd``, release 1.0 (``4892762``) rebuilt in a clean clone to its final database, for its clock network power and its final clock tree
+     - 850 MHz database equal to run r10's; sign-off ``power`` alone: 92.375 mW, 12.31 mW in the clock network; the release 1.1 clock tree and hold buffer checks fail on it (64.2 ps, 73 pins over 60 ps, 5,109 hold buffers)
+     - +27.2 (flow report, final database, SS)
+     - 0
+     - +18.9 SS, +1.4 FF (flow report)
+     - 0
+     - 0 router markers
+     - 105,929 (5,109 hold buffers)
+     - not read

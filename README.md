@@ -94,7 +94,7 @@ On run r10 the final checks passed 5 of 5 on each database: the final check, its
 Each has been seen to fail on a bad input kept in `tests/cases/`.
 Both modes' SDC limit the clock path slew to 60 ps, and `make final-checks` measures the clock trees of the final database at SS, TT and FF in `func` and `shift`, one session each (`scripts/clock_tree_report.tcl`): the latency of every register, clock-gate and SRAM clock pin, each gated branch, and the slew at every tree pin.
 `scripts/check_clock_tree.py` fails where the `clk` register skew at SS is over 50 ps or a tree pin is over 60 ps, and `scripts/count_cells.py` fails a database with more than 2,550 hold buffers.
-Release 1.0 (run r10) was signed off before these checks existed.
+Release 1.0 (run r10) was signed off before these checks existed; on its final database, rebuilt in run r17, both fail (64.2 ps of `clk` register skew at SS, 73 tree pins over 60 ps up to 95.5 ps, 5,109 hold buffers).
 On run r11's final database both failed (61.4 ps of skew, 20 pins up to 74.0 ps, 3,094 hold buffers). On the signed-off 850 MHz databases of runs r14, r15 and r16 (release 1.1) both passed (2,005 hold buffers; 48.6 ps of `clk` register skew at SS, worst tree pin 52.3 ps at SS), and on their 880 MHz databases (49.3 ps); their bad cases in `tests/cases` fail on the figure that each breaks.
 A miss of an own check stands in `signoff/pending` under a key without a colon.
 
@@ -106,19 +106,20 @@ Its 850 MHz database has SIGNOFF PASS (28 checks passed, none failed) and the pr
 Its 880 MHz database, made by ECO round 1 on a copy of it (4 slew buffers, 0.004% of the instances; change list `eco/round1_changes.txt`), has SIGNOFF PASS of `signoff/trace_compressor_eco.toml` (29 passed), and its final checks passed 9 of 9 steps with the macros held to the 850 MHz database.
 Runs r11 to r15 (runs/r11_clock_tree.rst, runs/r12_balanced_tree.rst, runs/r13_signoff.rst, runs/r14_signoff.rst, runs/r15_signoff.rst) record the tree work and the candidates before it.
 
-| Figure | Release 1.0 (r10) | Run r15 | Release 1.1 (r16) | Target |
+| Figure | Release 1.0 (r10; r17) | Run r15 | Release 1.1 (r16) | Target |
 |---|---|---|---|---|
-| `clk` register skew at SS on the final database (`scripts/check_clock_tree.py`) | 58.0 ps at the tree stage (tree rebuilt in r11) | 48.6 ps | 48.6 ps (TT 43.2 ps, FF 40.0 ps); 880 MHz database 49.3 ps | at most 50 ps on the routed database |
-| Worst tree pin at SS, TT and FF, final database (`scripts/check_clock_tree.py`) | 108.9 ps at the tree stage | 52.3 ps, 47.4 ps, 46.5 ps | 52.3 ps, 47.4 ps, 46.5 ps (`clk`; `hclk` 47.1 ps at SS) | at most 60 ps at every corner and mode |
+| `clk` register skew at SS on the final database (`scripts/check_clock_tree.py`) | 64.2 ps (TT 48.1 ps, FF 42.7 ps) | 48.6 ps | 48.6 ps (TT 43.2 ps, FF 40.0 ps); 880 MHz database 49.3 ps | at most 50 ps on the routed database |
+| Worst tree pin at SS, TT and FF, final database (`scripts/check_clock_tree.py`) | 95.5 ps, 90.3 ps, 88.3 ps (`clk`, 73 pins over 60 ps at SS; `hclk` 80.8 ps at SS) | 52.3 ps, 47.4 ps, 46.5 ps | 52.3 ps, 47.4 ps, 46.5 ps (`clk`; `hclk` 47.1 ps at SS) | at most 60 ps at every corner and mode |
 | Hold buffers, final database (`scripts/count_cells.py`) | 5,109 | 2,005 | 2,005 | at most 2,550 |
 | Placed cells, final database | 105,929 | 102,929 | 102,929 | fewer than 105,929 |
-| Clock tree buffers and dummy loads, final database (`scripts/count_cells.py`) | 1,907 and 1,358 (tree rebuilt in r11) | 1,932 and 1,396 | 1,932 and 1,396 | |
+| Clock tree buffers and dummy loads, final database (`scripts/count_cells.py`) | 1,907 and 1,396 | 1,932 and 1,396 | 1,932 and 1,396 | |
 | Setup at SS, sign-off `slack` | +33.9 ps | +34.7 ps | +34.3 ps | no worse than +33.9 ps |
 | Hold at SS and FF, sign-off (`func`; `shift`) | +18.9 ps, +1.4 ps | +26.8 ps, +6.4 ps; +20.1 ps, +6.4 ps | +26.8 ps, +6.4 ps; +19.5 ps, +6.4 ps | at least 0 |
-| Power at TT on the sign-off workload, and the clock network's share (sign-off `power`, estimates) | 92.37 mW, not recorded | 92.31 mW, 12.56 mW | 92.31 mW, 12.56 mW | no higher than 92.4 mW |
+| Power at TT on the sign-off workload, and the clock network's share (sign-off `power`, estimates) | 92.37 mW, 12.31 mW | 92.31 mW, 12.56 mW | 92.31 mW, 12.56 mW | no higher than 92.4 mW |
 | 880 MHz database: setup at SS, round share (sign-off `slack`, `scripts/eco_count.py`) | +16.9 ps, 0 of 105,929 instances | +9.3 ps (an SRAM read path, an estimate), 4 of 102,929 instances | +9.3 ps (an SRAM read path, an estimate), 4 of 102,929 instances | signed off; each round at most 3%, all at most 6% |
 
-Release 1.0's tree-stage figures are of its tree rebuilt from its placement in run r11.
+Release 1.0's clock tree, tree cell and clock network power figures are of its final database rebuilt from `4892762` in run r17 (runs/r17_release10_rebuild.rst), which came out equal to run r10 in every flow figure, in its cell count and in its sign-off power (92.375 mW).
+Release 1.1's clock network takes 0.25 mW more than release 1.0's (1,932 tree buffers against 1,907, every tree pin under 60 ps), and the 3,104 hold buffers that it no longer needs save 0.32 mW.
 Run r15's 880 MHz sign-off figures are from its sign-off run again on its own.
 Power and the IR drop rest on the typical-only SRAM view and are estimates.
 
@@ -135,13 +136,13 @@ Closed:
   Setup at SS went from -36.7 to +4.3 ps on the final extraction, and the 45 slew violations at SS fell to 0. The hold repair added 1 buffer, and hold at FF ended at +7.6 ps. The slew repair added 57 buffers on 40 nets.
   The round touched 137 instances (0.13%, limit 3%) and routed with no violation in 29 minutes at 38.3 GB. The change list was written, `eco_count` passed with its bad case failing, and `equiv` passed 6 of 6.
   The timing figures rest on the typical-only SRAM view and are estimates. No sign-off beyond `equiv` ran on the trial database.
+* Release 1.0 rebuilt from `4892762` (run r17) equals run r10 in every flow figure, its 105,929 cells and its sign-off power of 92.375 mW; its clock network takes 12.31 mW, against release 1.1's 12.56 mW. On its final database the release 1.1 checks read 64.2 ps of `clk` register skew at SS, 73 tree pins over 60 ps (up to 95.5 ps) and 5,109 hold buffers, and fail as expected.
 * `flow/unit_image.py` draws the routed units and macros with a legend; the picture above is run r16's routed database (release 1.1), and `runs/routed.png` stays release 1.0's routed view.
 
 Open:
 
-* Release 1.0's clock network power was not recorded, and measuring it needs release 1.0's database rebuilt from `4892762`. That rebuild has reached global route, with release 1.0's figures there (setup +17.5 ps and hold +14.7 ps at SS, as in run r09); its route, final database and `power` check have not run.
 * The target names the clock-gate latches with the registers. A gate's own clock pin leads its registers by its branch's delay, about 200 ps at SS, so the check judges the registers and reports each gate's lead.
-* The SRAM clock pins of run r15's final database, as of run r14's, lie from 24.4 ps ahead to 10.8 ps behind the registers that feed them, against the intended 20 ps ahead.
+* The SRAM clock pins of the final databases of runs r14 to r16 lie from 24.4 ps ahead to 10.8 ps behind the registers that feed them, against the intended 20 ps ahead (release 1.0, run r17: from 45.5 to 0.6 ps ahead).
 * The `clk` register skew at SS, 48.6 ps on the 850 MHz databases of runs r14 to r16 and 49.3 ps on the 880 MHz databases of runs r15 and r16, is 1.4 and 0.7 ps inside the target (run r13: 43.3 ps). The 5.3 ps between the two runs is set above the clock gates: the net that feeds the gated part of the tree carries 4.0 fF more coupling in run r14's extraction, which makes every stream branch about 5 ps later (runs/r14_signoff.rst, Own checks). A spacing rule on the top of the tree has not been tried.
 * The main route of runs r14 to r16 left one M6 spacing marker beside the same column of `VSS` via-stack pads near the middle of the core, and in each the post-route route cleared it. Each pad, 0.168 x 0.054 um, sits between two M6 tracks and stands 0.053 um from the tracks beside it where the technology asks 0.072 um, so it closes four tracks over its length (runs/r16_signoff.rst, Flow). The main route now only reports its residue (route stage 72.5 minutes in run r16, against 129.6 with two residue rounds in run r15); the pads themselves are unchanged.
 
