@@ -132,7 +132,7 @@ Closed:
 * The scan chains are ordered by clock leaf at the tree stage, and a hop over 30 um starts with a buffer; a repeater that also feeds the function stays on its flop (`equiv` 6 of 6 on runs r14 to r16).
 * The tree stage runs its setup repair twice, since the first pass ends at its iteration limit on scan-enable pins that sign-off does not time: setup at SS +34.8 ps on run r14 and +34.7 ps on run r15, against +28.4 ps on run r13.
 * The ECO round's slew repair runs in every round, clear of RSZ-0074: on the rounds of runs r14 to r16 it added 4 buffers on 2 nets.
-* A whole trial round ran on a copy of run r16's 850 MHz database (release 1.1), timed at 920 MHz with a 260 ps data slew limit, so that each repair had work (runs/eco_trial.rst).
+* A whole trial round ran on a copy of run r16's 850 MHz database (release 1.1, commit `bbb33c3`, round scripts of `1b156b6`), timed at 920 MHz with a 260 ps data slew limit, so that each repair had work (runs/eco_trial.rst).
   Setup at SS went from -36.7 to +4.3 ps on the final extraction, and the 45 slew violations at SS fell to 0. The hold repair added 1 buffer, and hold at FF ended at +7.6 ps. The slew repair added 57 buffers on 40 nets.
   The round touched 137 instances (0.13%, limit 3%) and routed with no violation in 29 minutes at 38.3 GB. The change list was written, `eco_count` passed with its bad case failing, and `equiv` passed 6 of 6.
   The timing figures rest on the typical-only SRAM view and are estimates. No sign-off beyond `equiv` ran on the trial database.
