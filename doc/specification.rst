@@ -227,6 +227,14 @@ Nothing depends on the SRAM contents after a test, because reset clears each pre
 An ``ICGx1`` can't drive two macro clock pins within the 60 ps clock slew limit, so the tree stage puts a clock buffer beside each pair behind each of its gates.
 It places the pair's two gates side by side at its clock pins and feeds both from one driver on the register tree, chosen so that the macro pins are clocked ahead of the mean clock of the registers that feed the pair (``SRAM_CLOCK_LEAD_PS`` in ``flow/backend.mk``).
 
+The tree stage balances the branches of ``clk`` on placement estimates, which the global and detailed routes then move by up to 25 ps a branch.
+The post-route repair therefore trims the ``clk`` tree on the extracted wires, ahead of its setup and hold repair (``flow/clock_trim.tcl``).
+Each branch, the registers behind one stream gate or the ungated registers, is moved so that the midpoint of its earliest and latest register meets the latest branch's, by delay cells at the top of its tree below the stream gate, or ahead of the ungated registers' balance buffer.
+The SRAM pairs' drivers hang on the stream gates' outputs, above the branch delay cells, and a driver whose macro pins then lie more than the tolerance ahead of ``SRAM_CLOCK_LEAD_PS`` before the registers that feed the pair gets a delay cell.
+A pair that lies behind that lead stays, since its driver cannot hang any earlier inside its stream's gated clock.
+Last, a leaf buffer whose earliest register lies more than ``CLOCK_TRIM_WINDOW_PS`` ahead of the latest register of ``clk`` gets a delay cell at its input.
+Each cell is sized by the delay that it adds at the output of the buffer that it delays, read on the extracted wires, and the final stage's extraction measures the result.
+
 Every flop is a scan flop.
 There are 16 chains, each within one clock domain, balanced, stitched in placement order, and none ends on a synchronizer's first stage.
 ASAP7's scan flop has only an inverted output, so a chain may invert, and the scan test takes that into account.

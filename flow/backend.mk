@@ -69,3 +69,11 @@ export REPAIR_SETUP_MARGIN = 10
 export REPAIR_HOLD_MARGIN = 10
 # Percent of the Liberty slew and capacitance limits kept free by repair_design
 export REPAIR_SLEW_MARGIN = 10
+# Clock skew trim ahead of the repair (flow/clock_trim.tcl): every branch of the clock
+# gets the latest branch's midpoint within the tolerance, and a leaf buffer whose earliest
+# register lies more than the window ahead of the clock's latest register gets a delay
+# cell. The window is in late arrival at SS with the SDC's clock derate, and sits below
+# the 50 ps skew target by the drift that the route of the new nets may add.
+export CLOCK_TRIM_CLOCK = clk
+export CLOCK_TRIM_WINDOW_PS = 36
+export CLOCK_TRIM_TOLERANCE_PS = 3

@@ -45,6 +45,18 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Trim the clock skew of clk on the extracted wires (flow/clock_trim.tcl)
+# The port delays follow the tree, so the constraints are read again after a change.
+source $::env(FLOW_ROOT)/flow/clock_repair.tcl
+source $::env(FLOW_ROOT)/flow/clock_branches.tcl
+source $::env(FLOW_ROOT)/flow/clock_trim.tcl
+if {[trim_clock_tree $block $::env(CLOCK_TRIM_CLOCK)] > 0} {
+  uplevel #0 [list source $::env(FLOW_SDC_FILE)]
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # Swap the drivers of slow nets to LVT
 # A net with a pin within REPAIR_SLEW_MARGIN percent of the slew limit gets the LVT twin
 # of its RVT driver. The swap keeps the footprint, pins and wires, so the net needs no

@@ -9,7 +9,7 @@ import re
 import sys
 
 LOGIC_TYPES = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
-TREE_CELL = re.compile(r"^(BUF|CKINV|INV)")
+TREE_CELL = re.compile(r"^(BUF|CKINV|INV|HB)")
 # The resizer names every buffer of a hold repair holdN, at every stage and in the ECO rounds.
 HOLD_BUFFER = re.compile(r"^hold\d+$")
 

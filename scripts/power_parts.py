@@ -15,7 +15,7 @@ CLOCK_GATE_CELL = re.compile(r"^ICG")
 # Instances.tsv carries no net names, so the clock tree is told by the instance names that CTS
 # (clkbuf, clkload, delaybuf) and the flow's clock scripts give the cells they insert on clock nets.
 CLOCK_TREE_NAME = re.compile(
-    r"^(clkbuf_|clkload\d|delaybuf_|clock_balance_|clock_gate_delay_|clock_repeater_|clock_split_|clock_port_|clock_share_)"
+    r"^(clkbuf_|clkload\d|delaybuf_|clock_balance_|clock_gate_delay_|clock_repeater_|clock_split_|clock_port_|clock_share_|clock_trim_)"
     r"|_clock_(driver|buffer)$")
 
 SRAM_GATE_NAME = re.compile(r"\.u_(read|write)_gate\.")
