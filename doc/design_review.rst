@@ -177,5 +177,5 @@ Each row gives the finding, the run or report that settled it and what changed.
      - commit ``a2cee43``
    * - P16
      - The ``clk`` register skew of release 1.1 is 48.6 ps at SS at 850 MHz and 49.3 ps at 880 MHz, and 4.0 fF more coupling on the net above the stream gates moved every stream branch by about 5 ps between runs r13 and r14. The SRAM gates change the top of the tree again: on run r18's tree the stream gates' clock pins lay 28 ps apart, the branch means 33.5 ps apart, and the branch means moved again by up to 30 ps between the placement estimate and the global routes.
-     - The nets from the clock ports to the stream gates and the SRAM gates' clock wires get the rule ``clock_gate_spacing`` (twice the default spacing). ``flow/clock_branches.tcl`` delays each stream branch that lies more than 12 ps ahead of the latest by a delay cell at its gate, at the tree stage. The same balance run again on the global routes of run r18 brought the branch means within 15.6 ps but left the ungated registers 20 ps ahead and setup at -0.8 ps, so it is not in the flow.
-     - r18 (tree stage: branch means 33.5 ps apart, 11.8 ps after the balance; final database: 36.2 ps apart and 64.6 ps of ``clk`` register skew at SS, so the target is not met)
+     - The nets from the clock ports to the stream gates and the SRAM gates' clock wires get the rule ``clock_gate_spacing`` (twice the default spacing). ``flow/clock_branches.tcl`` delays each stream branch that lies more than 12 ps ahead of the latest by a delay cell at its gate, at the tree stage. The same balance run again on the global routes of run r18 brought the branch means within 15.6 ps but left the ungated registers 20 ps ahead and setup at -0.8 ps, so it is not in the flow. The post-route repair now trims the ``clk`` tree on the extracted wires (``flow/clock_trim.tcl``): branch midpoints to the latest by delay cells below the stream gates and ahead of the ungated balance buffer, SRAM drivers back to the intended lead, and a delay cell for each leaf buffer more than the window ahead of the latest register.
+     - r18 (tree stage: branch means 33.5 ps apart, 11.8 ps after the balance; final database: 36.2 ps apart and 64.6 ps of ``clk`` register skew at SS, so the target is not met); r19 (the trim on run r18's routed database: 49.4 ps at SS in its first version and 49.2 ps in the present one, whose hold repair then cost the ``atb_ready`` path setup, +4.7 ps at SS; the slew target still fails there on run r18's shared buffer)

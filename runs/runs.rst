@@ -190,3 +190,13 @@ A record of each run that decided something is beside this table.
      - 0 router markers; sign-off drc with no judged marker
      - 104,951 (2,185 hold buffers, 1,044 spares)
      - 15,170
+   * - r19
+     - ``90efeb1``, run r18's routed database with the post-route repair, route and final stage again, trying the clock tree trim (variants r19p and r19t, flow ``9ce186a`` for r19t)
+     - 850 MHz final database, flow report and clock tree check only: ``clk`` skew 49.4 ps (r19p) and 49.2 ps (r19t) at SS; slew target still failed on run r18's shared buffer; no sign-off run
+     - +42.4 (r19p), +4.7 (r19t) (flow report, final database, SS)
+     - 0
+     - +20.6 SS, +5.3 FF (r19p); +25.8 SS, +9.2 FF (r19t) (flow report)
+     - 0
+     - 0 router markers (post-route route)
+     - 105,208 (r19p; 2,314 hold buffers) and 105,499 (r19t; 2,363 hold buffers)
+     - not read

@@ -85,7 +85,7 @@ Met on run r18's 850 MHz database (RTL `90efeb1`, flow `262bbee`), toward releas
 
 Open for release 1.2 (run r18, flow `262bbee`; the two fixes since are in `3eda04a`):
 
-* The `clk` register skew is 64.6 ps at SS against 50 ps. The stream branch means lie 36.2 ps apart on the final database although the tree stage balances them to 11.8 ps, and streams 2 and 6 spread 45.1 and 42.4 ps inside.
+* The `clk` register skew is 64.6 ps at SS against 50 ps on run r18. The stream branch means lie 36.2 ps apart on its final database although the tree stage balances them to 11.8 ps, and streams 2 and 6 spread 45.1 and 42.4 ps inside. The post-route repair now trims the tree on the extracted wires (`flow/clock_trim.tcl`, `9ce186a`); on run r18's routed database it gave 49.4 ps in its first version and 49.2 ps in the present one ([run r19](runs/r19_clock_trim.rst)), but the present version cost setup: +4.7 ps at SS, since the hold repair after it put a 130 ps delay cell on the `atb_ready` path. No run from a clean checkout has used the trim.
 * The global route's slew repair shared the trace buffer's read pin buffer behind its gate (94.5 ps at SS). The flow no longer does so, which a global route from run r18's tree showed, but no route has followed.
 * The SRAM gate, its pin buffer and the driver take 125 to 200 ps, so the pairs of streams 0, 2 and 4, 136 to 169 um from their stream's tree, are clocked up to 42.6 ps after their registers, against the intended 30 ps ahead.
 * Setup at SS is +32.6 ps, 1.3 ps under release 1.1's +33.9 ps, and the 880 MHz round, its sign-off and a `make signoff` from a clean checkout have not run.
