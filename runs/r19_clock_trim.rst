@@ -3,6 +3,9 @@ Run r19: clock tree trim on the extracted wires
 
 Run r19 ran the post-route repair, the post-route route and the final stage again on run r18's routed 850 MHz database (``5_3_fillcell.odb`` of run r18, RTL ``90efeb1``, tree and global route of the flow of ``262bbee``), each time in a variant of its own, to try the clock tree trim of ``flow/clock_trim.tcl`` (Specification, Clock gating and scan).
 It is not a ``make signoff`` from a clean checkout, and no sign-off run, 880 MHz round or power run was made on it.
+.. image:: r19_units.png
+   :alt: Variant r19t's routed 850 MHz database by unit, drawn by flow/unit_image.py in its final stage
+
 Its tree still carries the shared buffer behind the trace buffer's read gate that run r18's global route made (94.5 ps at ``clock_share_1_1/A``), which the flow no longer makes (``3eda04a``), so the clock tree check fails on slew in both variants.
 
 Why a trim after routing
