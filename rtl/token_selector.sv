@@ -453,13 +453,26 @@ module token_selector
   end
 
   // Decide whether an overflow token goes
-  // The overflow token is budgeted first, so that full batches can't hold it
-  // back. It waits only while the first entry is a sync with a token too long
-  // to share the word with it, so that entry is never held back either.
-  logic [STREAMS-1:0] overflow_waiting;
-  logic               overflow_ready;
-  logic               first_long;
-  logic               overflow_go;
+  // The overflow token goes in a cycle in which every head that fits the word
+  // still fits beside it, so that it never makes a head wait. A head that
+  // waits at full rate costs its stream a header, and that drop would call
+  // for another overflow token. Only after OVERFLOW_PATIENCE cycles of
+  // waiting, when the heads keep the words full, is it budgeted first, and
+  // then it still waits while the first entry is a sync with a token too
+  // long to share the word with it, so that entry is never held back either.
+  localparam int OVERFLOW_PATIENCE = 16;
+  localparam int PATIENCE_WIDTH = $clog2(OVERFLOW_PATIENCE + 1);
+
+  logic [STREAMS-1:0]        overflow_waiting;
+  logic                      overflow_ready;
+  logic                      first_long;
+  logic                      overflow_beside;
+  logic                      overflow_first;
+  logic                      overflow_go;
+  logic [PATIENCE_WIDTH-1:0] overflow_wait;
+  logic                      overflow_due;
+  logic [STREAMS-1:0]        fits_alone;
+  logic [STREAMS-1:0]        fits_beside;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -474,34 +487,47 @@ module token_selector
   end
 
   assign overflow_ready = (overflow_waiting != '0) & buffer_room & ~pad_due;
-  assign overflow_go = overflow_ready & ~first_long;
+  assign overflow_beside = (fits_alone & ~fits_beside) == '0;
+  assign overflow_first = overflow_ready & overflow_due & ~first_long;
+  assign overflow_go = overflow_ready & (overflow_beside | overflow_due) & ~first_long;
+
+  always_ff @(posedge clk) begin
+    if (rst || overflow_go || !overflow_ready) begin
+      overflow_wait <= '0;
+      overflow_due <= 1'b0;
+    end else if (!overflow_due) begin
+      overflow_wait <= overflow_wait + PATIENCE_WIDTH'(1);
+      overflow_due <= overflow_wait == PATIENCE_WIDTH'(OVERFLOW_PATIENCE - 1);
+    end
+  end
 
   // Find the entries that fit
   // Every condition is a prefix condition, so the positions that fit are
   // always a leading run, and the entries taken are the valid ones among
-  // them. The four compares run in parallel, and the early budget flags only
-  // pick one of them. An empty position updates the same way taken or not,
-  // so the copy follows the fit alone.
+  // them. The budget with the overflow token and the one without it are
+  // compared in parallel. The budget with it applies only where the token is
+  // due, since where it goes beside the heads both budgets take the same
+  // run. An empty position updates the same way taken or not, so the copy
+  // follows the fit alone.
   always_comb begin
     for (int position = 0; position < STREAMS; position++) begin
       logic within_word;
       logic within_overflow;
       logic within_sync;
       logic within_both;
-      logic within_budget;
+      logic within_alone;
+      logic within_beside;
+      logic allowed;
       within_word = nibble_sum[position] <= SUM_WIDTH'(WORD_NIBBLES);
       within_overflow = nibble_sum[position] <= SUM_WIDTH'(WORD_NIBBLES - OVERFLOW_NIBBLES);
       within_sync = nibble_sum[position] <= SUM_WIDTH'(WORD_NIBBLES - SYNC_NIBBLES);
       within_both = nibble_sum[position] <= SUM_WIDTH'(WORD_NIBBLES - SYNC_NIBBLES - OVERFLOW_NIBBLES);
-      case ({restart_any[position], overflow_go})
-        2'b00:   within_budget = within_word;
-        2'b01:   within_budget = within_overflow;
-        2'b10:   within_budget = within_sync;
-        default: within_budget = within_both;
-      endcase
-      fits[position] = choice_open & within_budget
-                     & (head_sum[position] <= COUNT_WIDTH'(LANES))
-                     & ~restart_two[position];
+      within_alone = restart_any[position] ? within_sync : within_word;
+      within_beside = restart_any[position] ? within_both : within_overflow;
+      allowed = choice_open & (head_sum[position] <= COUNT_WIDTH'(LANES)) & ~restart_two[position];
+      fits_alone[position] = allowed & within_alone;
+      fits_beside[position] = allowed & within_beside;
+      fits[position] = overflow_first ? fits_beside[position] : fits_alone[position];
       take[position] = order_valid[position] & fits[position];
     end
   end
