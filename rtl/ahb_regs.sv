@@ -103,6 +103,41 @@ module ahb_regs
   assign request_stream = 3'(request_word[9:4] - FIRST_STREAM_BLOCK);
   assign request_offset = request_word[3:0];
 
+  // Hold a write for one cycle before it acts
+  // A write is taken at the edge that ends its data phase and acts at the
+  // next edge, and only if the register file is still out of reset then.
+  // hresetn reaches the synchronized reset one edge after the first edge
+  // that samples it low, so a write whose data phase ends at that second
+  // edge, which may carry the data of a master already in reset, is dropped.
+  // Reads and the access checks see the held write as done.
+  logic       pending_valid;
+  logic [9:0] pending_word;
+  logic [31:0] pending_data;
+  logic       pending_act;
+  logic       pending_block;
+  logic [2:0] pending_stream;
+  logic [3:0] pending_offset;
+
+  always_ff @(posedge hclk) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= write_now;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (write_now) begin
+      pending_word <= request_word;
+      pending_data <= ahb_wdata;
+    end
+  end
+
+  assign pending_act = pending_valid & ~rst;
+  assign pending_block = pending_word[9:4] >= FIRST_STREAM_BLOCK && pending_word[9:4] <= LAST_STREAM_BLOCK;
+  assign pending_stream = 3'(pending_word[9:4] - FIRST_STREAM_BLOCK);
+  assign pending_offset = pending_word[3:0];
+
   // Form the register values after the write
   logic [STREAMS-1:0]                    enable_next;
   logic [6:0]                            trace_id_next;
@@ -120,11 +155,11 @@ module ahb_regs
     enable_next = enable;
     trace_id_next = trace_id;
     sync_interval_next = sync_interval;
-    if (write_now) begin
-      case (request_word)
-        ADDRESS_CTRL: enable_next = ahb_wdata[STREAMS-1:0];
-        ADDRESS_TRACE_ID: trace_id_next = ahb_wdata[6:0];
-        ADDRESS_SYNC_INTERVAL: sync_interval_next = ahb_wdata[15:0];
+    if (pending_act) begin
+      case (pending_word)
+        ADDRESS_CTRL: enable_next = pending_data[STREAMS-1:0];
+        ADDRESS_TRACE_ID: trace_id_next = pending_data[6:0];
+        ADDRESS_SYNC_INTERVAL: sync_interval_next = pending_data[15:0];
         default: ;
       endcase
     end
@@ -133,7 +168,7 @@ module ahb_regs
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
     logic write_here;
 
-    assign write_here = write_now && request_block && request_stream == 3'(stream);
+    assign write_here = pending_act && pending_block && pending_stream == 3'(stream);
 
     always_comb begin
       win0_base_next[stream] = win0_base[stream];
@@ -145,22 +180,22 @@ module ahb_regs
       id_value_next[stream] = id_value[stream];
       id_mask_next[stream] = id_mask[stream];
       if (write_here) begin
-        case (request_offset)
-          OFFSET_WIN0_BASE_LO: win0_base_next[stream][31:0] = ahb_wdata;
-          OFFSET_WIN0_BASE_HI: win0_base_next[stream][39:32] = ahb_wdata[7:0];
-          OFFSET_WIN0_LIMIT_LO: win0_limit_next[stream][31:0] = ahb_wdata;
-          OFFSET_WIN0_LIMIT_HI: win0_limit_next[stream][39:32] = ahb_wdata[7:0];
-          OFFSET_WIN1_BASE_LO: win1_base_next[stream][31:0] = ahb_wdata;
-          OFFSET_WIN1_BASE_HI: win1_base_next[stream][39:32] = ahb_wdata[7:0];
-          OFFSET_WIN1_LIMIT_LO: win1_limit_next[stream][31:0] = ahb_wdata;
-          OFFSET_WIN1_LIMIT_HI: win1_limit_next[stream][39:32] = ahb_wdata[7:0];
+        case (pending_offset)
+          OFFSET_WIN0_BASE_LO: win0_base_next[stream][31:0] = pending_data;
+          OFFSET_WIN0_BASE_HI: win0_base_next[stream][39:32] = pending_data[7:0];
+          OFFSET_WIN0_LIMIT_LO: win0_limit_next[stream][31:0] = pending_data;
+          OFFSET_WIN0_LIMIT_HI: win0_limit_next[stream][39:32] = pending_data[7:0];
+          OFFSET_WIN1_BASE_LO: win1_base_next[stream][31:0] = pending_data;
+          OFFSET_WIN1_BASE_HI: win1_base_next[stream][39:32] = pending_data[7:0];
+          OFFSET_WIN1_LIMIT_LO: win1_limit_next[stream][31:0] = pending_data;
+          OFFSET_WIN1_LIMIT_HI: win1_limit_next[stream][39:32] = pending_data[7:0];
           OFFSET_ID_FILTER: begin
-            id_value_next[stream] = ahb_wdata[11:0];
-            id_mask_next[stream] = ahb_wdata[27:16];
+            id_value_next[stream] = pending_data[11:0];
+            id_mask_next[stream] = pending_data[27:16];
           end
           OFFSET_FILTER_CTRL: begin
-            win0_enable_next[stream] = ahb_wdata[0];
-            win1_enable_next[stream] = ahb_wdata[1];
+            win0_enable_next[stream] = pending_data[0];
+            win1_enable_next[stream] = pending_data[1];
           end
           default: ;
         endcase
@@ -199,7 +234,7 @@ module ahb_regs
   logic [STREAMS-1:0] running;
 
   assign enable_change = enable_next ^ enable;
-  assign running = enable | ~stopped;
+  assign running = enable_next | ~stopped;
 
   always_ff @(posedge hclk) begin
     if (rst) begin
@@ -238,8 +273,10 @@ module ahb_regs
   assign access_error = ~request_size_ok | (request_write & access_locked);
 
   // Read the register
-  // Each field of the addressed stream is taken whole before its halves are
-  // split, which keeps the code within what Icarus elaborates.
+  // A read takes the values after the held write, so it returns a write of
+  // the cycle before. Each field of the addressed stream is taken whole
+  // before its halves are split, which keeps the code within what Icarus
+  // elaborates.
   logic [31:0] read_value;
 
   always_comb begin
@@ -247,16 +284,16 @@ module ahb_regs
     logic [ADDRESS_WIDTH-1:0] limit0;
     logic [ADDRESS_WIDTH-1:0] base1;
     logic [ADDRESS_WIDTH-1:0] limit1;
-    base0 = win0_base[request_stream];
-    limit0 = win0_limit[request_stream];
-    base1 = win1_base[request_stream];
-    limit1 = win1_limit[request_stream];
+    base0 = win0_base_next[request_stream];
+    limit0 = win0_limit_next[request_stream];
+    base1 = win1_base_next[request_stream];
+    limit1 = win1_limit_next[request_stream];
     read_value = '0;
     case (request_word)
-      ADDRESS_CTRL: read_value = 32'(enable);
+      ADDRESS_CTRL: read_value = 32'(enable_next);
       ADDRESS_STATUS: read_value = {16'b0, status_busy, status_enable};
-      ADDRESS_TRACE_ID: read_value = 32'(trace_id);
-      ADDRESS_SYNC_INTERVAL: read_value = 32'(sync_interval);
+      ADDRESS_TRACE_ID: read_value = 32'(trace_id_next);
+      ADDRESS_SYNC_INTERVAL: read_value = 32'(sync_interval_next);
       default: ;
     endcase
     if (request_block) begin
@@ -269,8 +306,8 @@ module ahb_regs
         OFFSET_WIN1_BASE_HI: read_value = 32'(base1[39:32]);
         OFFSET_WIN1_LIMIT_LO: read_value = limit1[31:0];
         OFFSET_WIN1_LIMIT_HI: read_value = 32'(limit1[39:32]);
-        OFFSET_ID_FILTER: read_value = {4'b0, id_mask[request_stream], 4'b0, id_value[request_stream]};
-        OFFSET_FILTER_CTRL: read_value = {30'b0, win1_enable[request_stream], win0_enable[request_stream]};
+        OFFSET_ID_FILTER: read_value = {4'b0, id_mask_next[request_stream], 4'b0, id_value_next[request_stream]};
+        OFFSET_FILTER_CTRL: read_value = {30'b0, win1_enable_next[request_stream], win0_enable_next[request_stream]};
         OFFSET_HEADERS: read_value = status_headers[request_stream];
         OFFSET_DROPS: read_value = 32'(status_drops[request_stream]);
         default: ;
