@@ -40,6 +40,12 @@ class ahb_master;
 
   int reset_request;
   int reset_left;
+
+  // hresetn falls together with the next address phase, so that the first edge of the reset samples it; the
+  // master, then in reset, leaves the transfer and drives reset_wdata in the data phase that follows
+  int reset_with_address;
+  logic [31:0] reset_wdata;
+  bit address_left;
   int low_edges;
   bit judged;
   longint unsigned release_hcycle;
@@ -54,7 +60,7 @@ class ahb_master;
 
   function bit busy();
     return requests.size() > 0 || next_valid || address_valid || data_valid ||
-           reset_left > 0 || reset_request > 0;
+           reset_left > 0 || reset_request > 0 || reset_with_address > 0;
   endfunction
 
   function void idle_phase();
@@ -106,6 +112,7 @@ class ahb_master;
   function void step(longint unsigned now_h, longint unsigned now, bit hresetn, bit bus_ready,
                      bit readyout, logic [31:0] rdata, bit resp);
     bit taken;
+    bit left_now;
 
     // Slave outputs in reset
     if (!hresetn) begin
@@ -149,6 +156,26 @@ class ahb_master;
       fail($sformatf("AHB: no data phase, but ahb_readyout %b and ahb_resp %b", readyout, resp));
     end
 
+    // A master in reset leaves the transfer whose address phase met the first edge of the reset
+    left_now = 0;
+    if (address_left && !hresetn) begin
+      ahb_result_t r;
+      left_now = 1;
+      r.op = address_op;
+      r.resp = -1;
+      r.data = 0;
+      r.wait_states = 0;
+      r.start_hcycle = now_h;
+      r.hcycle = now_h;
+      r.cycle = now;
+      results.push_back(r);
+      address_valid = 0;
+      address_left = 0;
+      drive.wdata = reset_wdata;
+    end else if (address_left) begin
+      fail("bench: the address phase meant for the first edge of hresetn was sampled with hresetn high");
+    end
+
     // Address phase
     taken = address_valid && bus_ready && hresetn;
     if (taken) begin
@@ -171,7 +198,7 @@ class ahb_master;
         r.cycle = now;
         results.push_back(r);
       end
-    end else if (!data_valid) begin
+    end else if (!data_valid && !left_now) begin
       drive.wdata = random32();
     end
 
@@ -202,6 +229,12 @@ class ahb_master;
           next_valid = 0;
           bus_wait_left = next_op.bus_wait;
           present(address_op);
+          if (reset_with_address > 0) begin
+            drive.hresetn = 0;
+            reset_left = reset_with_address;
+            reset_with_address = 0;
+            address_left = 1;
+          end
         end else begin
           if (idle_left > 0)
             idle_left--;

@@ -456,6 +456,7 @@ class bench_runs;
 
   // 3. Six streams of hit tokens: no overflow, full words
   task run_six_hits();
+    full_rate_from_enable();
     start_trace(0);
     sb.expect_no_drops = 1;
     sb.forbid_overflow = 1;
@@ -536,6 +537,43 @@ class bench_runs;
     if (sb.early_words > 0)
       fail($sformatf("%0d words sent early before the final flush; every word not followed by a sync must be full",
                      sb.early_words));
+  endtask
+
+  // Six streams at full rate from one enable, each with one ID and a stride of 0x100008, whose double needs
+  // 6 delta nibbles: the restarts of the enable may cost headers, but a window long after them has no drop.
+  // Three enables at different phases of the two clocks and different addresses.
+  task full_rate_from_enable();
+    for (int trial = 0; trial < 3; trial++) begin
+      longint unsigned enable_at;
+      start_trace(0);
+      for (int s = 0; s < 6; s++) begin
+        source[s].ids.delete();
+        source[s].next_address.delete();
+        source[s].stride.delete();
+        source[s].second_stride.delete();
+        source[s].attributes.delete();
+        source[s].add_id(12'((s << 9) | 3), {4'(8 + s), 36'(random32()) << 4}, 40'h10_0008,
+                         {4'(s), 3'(s + 1), 4'(s + 2), 2'b01, 3'd3, 8'd0});
+        source[s].rotate = 0;
+        source[s].rate_percent = 100;
+        source[s].stall_percent = 0;
+        source[s].mode = stream_source::PREDICTABLE;
+      end
+      note($sformatf("six streams at full rate on a stride of 0x100008 from one enable, trial %0d", trial));
+      clk_wait(random_range(1, 8));
+      reg_write(REG_CTRL, 32'h3f);
+      enable_at = cycle;
+      sb.rate_count = 0;
+      sb.rate_from = enable_at + 3000;
+      sb.rate_to = enable_at + 4000;
+      clk_wait(4000 + 40);
+      sb.rate_from = '1;
+      note($sformatf("%0d of 6000 headers traced from cycle 3000 to 4000 after the enable", sb.rate_count));
+      if (sb.rate_count != 6000)
+        fail($sformatf("%0d headers dropped in 1000 cycles at full rate, 3000 cycles after the enable",
+                       6000 - sb.rate_count));
+      stop_streams();
+    end
   endtask
 
   // 4. A stream disabled in mid-traffic and enabled again in the same trace
@@ -852,7 +890,52 @@ class bench_runs;
         fail("STATUS does not show streams 0 to 5 enabled after the write that followed hresetn");
     end
     clk_wait(300);
+    stop_streams();
+    writes_at_hreset();
     finish_trace();
+  endtask
+
+  // A write whose address phase meets the first edge of hresetn, to a filter register, TRACE_ID,
+  // SYNC_INTERVAL and CTRL with every stream stopped. The master is in reset in the data phase and drives
+  // other data, so no register may change and no stream may restart.
+  task writes_at_hreset();
+    int s = random_range(0, STREAMS - 1);
+    logic [11:0] targets[4] = '{stream_register(s, OFS_ID_FILTER), REG_TRACE_ID, REG_SYNC_INTERVAL, REG_CTRL};
+    logic [31:0] masks[4] = '{32'h0fff_0fff, 32'h7f, 32'hffff, 32'hff};
+    int syncs_before = 0;
+    int syncs_after = 0;
+    for (int i = 0; i < STREAMS; i++)
+      syncs_before += sb.sync_tokens[i];
+    for (int t = 0; t < 4; t++) begin
+      logic [31:0] kept;
+      logic [31:0] meant;
+      logic [31:0] bus;
+      reg_read(targets[t], kept);
+      do begin
+        meant = random32() & masks[t];
+        bus = random32() & masks[t];
+      end while (meant == kept || bus == kept || bus == meant || (t == 3 && bus[5:0] == 0));
+      note($sformatf("write of %08h to %03h with its address phase on the first edge of hresetn, %08h on the bus",
+                     meant, targets[t], bus));
+      ahb.reset_with_address = random_range(4, 6);
+      ahb.reset_wdata = bus;
+      ahb.requests.push_back(ahb_write_op(targets[t], meant, RESP_ANY, "write at the first edge of hresetn"));
+      ahb_run();
+      if (ahb.results[$].resp != -1)
+        fail("bench: the write at the first edge of hresetn completed as a transfer");
+      wait_resets();
+      queue_check(targets[t], kept, 32'hffff_ffff,
+                  $sformatf("register %03h after a write at the first edge of hresetn", targets[t]));
+      ahb_run();
+    end
+    queue_filter_check(s);
+    ahb_run();
+    clk_wait(200);
+    for (int i = 0; i < STREAMS; i++)
+      syncs_after += sb.sync_tokens[i];
+    if (syncs_after != syncs_before)
+      fail($sformatf("%0d sync tokens after the writes at the first edge of hresetn, with every stream stopped",
+                     syncs_after - syncs_before));
   endtask
 
   // 7. rst_n alone in traffic, and both resets at their minimum lengths
