@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG = signoff/trace_compressor.toml
 
-.PHONY: all ci test model-test function early clean
+.PHONY: all ci test model-test function early ci-shift clean
 
 all: place
 
@@ -26,9 +26,14 @@ function:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
+# Scan shift clocks and scan port paths on the globally placed database, and the bad case
+ci-shift:
+	$(MAKE) --no-print-directory -f mk/signoff.mk shift-clocks shift-clocks-case SHIFT_STAGE=3_3_place_gp \
+	  SHIFT_SPARES=$(CURDIR)/build/flow/spares/$(FLOW_VARIANT)/spares.txt
+
 # Landing checks, each reported and counted
 # ci-place also holds the placed database to the floorplan and scan targets (scripts/check_floorplan.py).
-CI_STEPS = model-test function four-state ci-place early
+CI_STEPS = model-test function four-state ci-place ci-shift early
 
 ci:
 	@passed=0; failed=0; \

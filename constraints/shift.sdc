@@ -11,8 +11,17 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 set_max_transition -clock_path 60 [get_clocks {clk hclk}]
 
 # Scan enable and resets
-# scan_en is held high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is held high for the whole shift. The constant is set on the scan flops' SE
+# pins and not on the port, which also drives the test enable of every stream clock
+# gate: OpenSTA passes no clock through a clock gate whose test enable is held at 1, so
+# a constant on the port would leave every register behind a stream gate without a clock.
+# The gates keep their clock arcs, and every register of every chain is timed. Spare
+# flops, whose SE pins are tied low, stay out of it.
+set scan_enable_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF* && name !~ spare_*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enable_pins] == 0} {
+  error "shift.sdc: the netlist has no scan flop, so the shift mode has nothing to time"
+}
+set_case_analysis 1 $scan_enable_pins
 # The tester holds both resets inactive for the whole shift. Timed as inputs, they
 # failed hold by 43 ps into the first synchronizer stages, which no scan path reaches.
 set_case_analysis 1 [get_ports {rst_n hresetn}]

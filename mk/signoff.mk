@@ -22,7 +22,7 @@ STAGE_MAKE = $(MAKE) --no-print-directory -C $(SIGNOFF_ROOT) -f Makefile
 SIGNOFF_TIMES = $(SIGNOFF_ROOT)/build/signoff/steps_$(FLOW_VARIANT).txt
 TIMED = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f "%C: %e s, %M kB peak"
 
-.PHONY: spares spares-case hold-buffers hold-buffers-case clock-tree clock-tree-cases clock-tree-case signoff signoff-stages signoff-chain-850 signoff-chain-880 signoff-chain-views signoff-only final-checks final-check final-check-cases handoff handoff-database handoff-files handoff-sdc handoff-views
+.PHONY: shift-clocks shift-clocks-case spares spares-case hold-buffers hold-buffers-case clock-tree clock-tree-cases clock-tree-case signoff signoff-stages signoff-chain-850 signoff-chain-880 signoff-chain-views signoff-only final-checks final-check final-check-cases handoff handoff-database handoff-files handoff-sdc handoff-views
 
 # Release run: both databases, the sign-off of each and their hand-off views
 # The 850 MHz database is built first, then the 880 MHz ECO round on a copy of it, alone,
@@ -116,7 +116,7 @@ FINAL_CHAINS ?= $(FLOW_WORK)/scan/$(FLOW_VARIANT)/chains_cts.txt
 FINAL_SPARES ?= $(subst /scan/,/spares/,$(dir $(FINAL_CHAINS)))spares.txt
 FINAL_CHECK_ARGS ?=
 FINAL_CHECKS_WORK ?= $(CHECKS_WORK)/final_layout_$(FLOW_VARIANT)
-FINAL_CHECK_STEPS ?= final-check final-check-cases four-state-final scan-shift scan-shift-cases spares spares-case hold-buffers hold-buffers-case clock-tree clock-tree-cases
+FINAL_CHECK_STEPS ?= final-check final-check-cases four-state-final scan-shift scan-shift-cases shift-clocks shift-clocks-case spares spares-case hold-buffers hold-buffers-case clock-tree clock-tree-cases
 FINAL_SOURCES = FOUR_STATE_FINAL=$(FINAL_NETLIST) SCAN_DATABASE=$(FINAL_ODB) SCAN_CHAINS=$(FINAL_CHAINS) SCAN_SPARES=$(FINAL_SPARES)
 CHECK_FINAL = openroad -python -exit -no_splash -threads 1 $(SIGNOFF_ROOT)/scripts/check_final.py
 FINAL_CASES = slvt_over_cap die_equal_margins signal_on_m8 supply_strap_m7 macro_moved
@@ -265,6 +265,42 @@ clock-tree-cases:
 
 clock-tree-case:
 	$(call clock_sessions,$(CLOCK_CASE_FOLDER),slow,func,$(CLOCK_CASE_SCRIPT))
+
+# Scan shift clocks: every scan flop clocked and every scan port path timed in shift, at the slow corner
+# The bad case holds scan_en at 1 on the port, which stops the clock at the stream gates, so that
+# the scan inputs of the registers behind them and the scan ports of their chains are timed in no
+# check, and it must fail on those two counts alone.
+SHIFT_STAGE ?= 6_final
+SHIFT_SPARES ?= $(FINAL_SPARES)
+SHIFT_WORK ?= $(CHECKS_WORK)/shift_clocks_$(FLOW_VARIANT)
+SHIFT_CASE_SCRIPT = $(SIGNOFF_ROOT)/tests/cases/shift_case_on_port.tcl
+
+# $(1) report, $(2) case script or empty
+define shift_session
+	@mkdir -p $(SHIFT_WORK); rm -f $(1)
+	$(HANDOFF_ORFS) run RUN_SCRIPT=$(SIGNOFF_ROOT)/scripts/shift_clocks.tcl RUN_LOG_NAME_STEM=shift_clocks_$(basename $(notdir $(1))) \
+	  CORNERS=slow NUM_CORES=2 SHIFT_STAGE=$(SHIFT_STAGE) SHIFT_SDC=$(HANDOFF_SHIFT_SDC) SHIFT_CASE=$(2) \
+	  SHIFT_SPARES=$(SHIFT_SPARES) SHIFT_REPORT=$(1) > $(SHIFT_WORK)/$(basename $(notdir $(1))).log 2>&1
+endef
+
+shift-clocks:
+	$(call shift_session,$(SHIFT_WORK)/$(SHIFT_STAGE).txt,) || { cat $(SHIFT_WORK)/$(SHIFT_STAGE).txt; tail -n 5 $(SHIFT_WORK)/$(SHIFT_STAGE).log; exit 1; }
+	@cat $(SHIFT_WORK)/$(SHIFT_STAGE).txt | grep -v "^  scan_" ; grep -q "^shift_clocks: PASS" $(SHIFT_WORK)/$(SHIFT_STAGE).txt
+
+shift-clocks-case:
+	@if $(MAKE) --no-print-directory -f $(SIGNOFF_ROOT)/mk/signoff.mk shift-clocks-case-run; then \
+	  echo "shift_clocks: the bad case passed"; exit 1; \
+	fi
+	@report=$(SHIFT_WORK)/$(SHIFT_STAGE)_case.txt; \
+	if grep -qE "^shift_clocks: FAIL [0-9]+ unconstrained scan endpoints; [0-9]+ scan port checks without a timed path$$" $$report; then \
+	  grep "^shift_clocks: FAIL" $$report; echo "shift_clocks: the bad case failed on the untimed scan paths alone, as it must"; \
+	else \
+	  cat $$report; echo "shift_clocks: the bad case did not fail on the untimed scan paths alone"; exit 1; \
+	fi
+
+.PHONY: shift-clocks-case-run
+shift-clocks-case-run:
+	$(call shift_session,$(SHIFT_WORK)/$(SHIFT_STAGE)_case.txt,$(SHIFT_CASE_SCRIPT))
 
 # Hand-off views
 # Each database has a folder of its own, and the functional constraints are chosen with

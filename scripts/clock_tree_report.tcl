@@ -55,13 +55,6 @@ set ::clock_tree_built 1
 uplevel #0 [list source $::env(CLOCK_MODE_SDC)]
 set_propagated_clock [all_clocks]
 
-# Lift the case analysis on the clock gates' test enable in shift
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, which would
-# leave every gated branch without a clock. The tree is the same either way.
-if {$report_mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Annotate the parasitics
 switch $::env(CLOCK_PARASITICS) {
   placement {
