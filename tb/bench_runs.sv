@@ -456,7 +456,9 @@ class bench_runs;
 
   // 3. Six streams of hit tokens: no overflow, full words
   task run_six_hits();
+    longint unsigned early_before;
     full_rate_from_enable();
+    early_before = sb.early_words;
     start_trace(0);
     sb.expect_no_drops = 1;
     sb.forbid_overflow = 1;
@@ -532,20 +534,25 @@ class bench_runs;
       clk_wait(60);
     end
     finish_trace();
-    note($sformatf("%0d words, %0d padded before a sync, %0d sent early", sb.words,
-                   sb.padded_words - sb.early_words - sb.pad_pending, sb.early_words + sb.pad_pending));
-    if (sb.early_words > 0)
+    note($sformatf("%0d words, %0d padded before a sync, %0d sent early, %0d of them by the flush at full rate",
+                   sb.words, sb.padded_words - sb.early_words - sb.pad_pending, sb.early_words + sb.pad_pending,
+                   early_before));
+    if (sb.early_words > early_before)
       fail($sformatf("%0d words sent early before the final flush; every word not followed by a sync must be full",
-                     sb.early_words));
+                     sb.early_words - early_before));
   endtask
 
   // Six streams at full rate from one enable, each with one ID and a stride of 0x100008, whose double needs
   // 6 delta nibbles: the restarts of the enable may cost headers, but a window long after them has no drop.
-  // Three enables at different phases of the two clocks and different addresses.
+  // Three enables at different phases of the two clocks and different addresses, then one with periodic
+  // restarts. The run also prints what the start, a sync request, a flush and the periodic restarts cost,
+  // as headers dropped in the overflow tokens that follow them.
   task full_rate_from_enable();
-    for (int trial = 0; trial < 3; trial++) begin
+    for (int trial = 0; trial < 4; trial++) begin
       longint unsigned enable_at;
-      start_trace(0);
+      longint unsigned dropped;
+      int lost;
+      start_trace(trial == 3 ? 16'd512 : 16'd0);
       for (int s = 0; s < 6; s++) begin
         source[s].ids.delete();
         source[s].next_address.delete();
@@ -559,21 +566,67 @@ class bench_runs;
         source[s].stall_percent = 0;
         source[s].mode = stream_source::PREDICTABLE;
       end
-      note($sformatf("six streams at full rate on a stride of 0x100008 from one enable, trial %0d", trial));
+      note($sformatf("six streams at full rate on a stride of 0x100008 from one enable, trial %0d%s", trial,
+                     trial == 3 ? ", SYNC_INTERVAL 512" : ""));
       clk_wait(random_range(1, 8));
       reg_write(REG_CTRL, 32'h3f);
       enable_at = cycle;
-      sb.rate_count = 0;
-      sb.rate_from = enable_at + 3000;
-      sb.rate_to = enable_at + 4000;
-      clk_wait(4000 + 40);
-      sb.rate_from = '1;
-      note($sformatf("%0d of 6000 headers traced from cycle 3000 to 4000 after the enable", sb.rate_count));
-      if (sb.rate_count != 6000)
-        fail($sformatf("%0d headers dropped in 1000 cycles at full rate, 3000 cycles after the enable",
-                       6000 - sb.rate_count));
+      dropped = dropped_total();
+      clk_wait(2900);
+      note($sformatf("start of six streams at full rate: %0d headers dropped", dropped_total() - dropped));
+      if (trial < 3) begin
+        full_rate_loss(enable_at + 3000, enable_at + 4000, lost);
+        note($sformatf("%0d of 6000 headers traced from cycle 3000 to 4000 after the enable", 6000 - lost));
+        if (lost != 0)
+          fail($sformatf("%0d headers dropped in 1000 cycles at full rate, 3000 cycles after the enable", lost));
+      end
+      if (trial == 0) begin
+        longint unsigned at = cycle + 2;
+        dropped = dropped_total();
+        sink.request_sync(at);
+        clk_wait(1000);
+        note($sformatf("sync request at full rate: %0d headers dropped", dropped_total() - dropped));
+      end else if (trial == 1) begin
+        longint unsigned at = cycle + 2;
+        dropped = dropped_total();
+        sink.request_flush(at, 0);
+        clk_wait(1000);
+        note($sformatf("flush at full rate: %0d headers dropped", dropped_total() - dropped));
+      end else if (trial == 3) begin
+        int syncs = 0;
+        for (int s = 0; s < STREAMS; s++)
+          syncs -= sb.sync_tokens[s];
+        dropped = dropped_total();
+        clk_wait(8000);
+        for (int s = 0; s < STREAMS; s++)
+          syncs += sb.sync_tokens[s];
+        note($sformatf("periodic restarts at full rate: %0d headers dropped in 8000 cycles, which held %0d restarts",
+                       dropped_total() - dropped, syncs));
+      end
       stop_streams();
     end
+  endtask
+
+  // Headers dropped so far, as the overflow tokens report them
+  function longint unsigned dropped_total();
+    longint unsigned total = 0;
+    for (int s = 0; s < STREAMS; s++)
+      total += sb.overflow_total[s];
+    return total;
+  endfunction
+
+  // Headers of streams 0 to 5 captured from one cycle to another and never traced, with each of them at full
+  // rate; returns once the last of them can have been traced
+  task full_rate_loss(longint unsigned from, longint unsigned to, output int lost);
+    while (cycle < from)
+      @(clk_done);
+    sb.rate_count = 0;
+    sb.rate_from = from;
+    sb.rate_to = to;
+    while (cycle < to + 40)
+      @(clk_done);
+    lost = int'(6 * (to - from) - sb.rate_count);
+    sb.rate_from = '1;
   endtask
 
   // 4. A stream disabled in mid-traffic and enabled again in the same trace
