@@ -200,7 +200,7 @@ The first nibble of every token gives its kind in bits [1:0].
      - [3:0] = 0011, [6:4] stream, [7] = 0, [31:8] = 0xA5A5A5
    * - overflow
      - 6
-     - [3:0] = 0111, [6:4] stream, [7] = 0, [23:8] dropped header count
+     - [3:0] = 0111, [6:4] stream, [7] = 0, [23:8] dropped header count, 1 to 65535
 
 The attribute mask bits are, from bit 0: length (8 bits), size (3), burst (2), cache (4), protection (3) and QoS (4).
 The changed fields follow the delta in that order, each at its own width, with no gaps.
@@ -254,6 +254,7 @@ A stream restarts:
 
 The periodic counter counts trace words.
 Each time it reaches ``SYNC_INTERVAL``, it restarts the next enabled stream in the order 0 to 7, and starts counting again.
+The order goes on from the stream after the last one restarted, also into a new enable period, and ``rst_n`` starts it at stream 0.
 It also starts again from 0 while every stream is disabled, so that each enable period counts from its own first word.
 A value of 0 turns periodic syncs off.
 
@@ -268,10 +269,22 @@ Each stream has six token credits.
 A traced header spends one credit when it leaves the filter, and the credit returns after its token has left the stream's FIFO.
 A header that passes the filter when no credit is free is dropped.
 At full rate a stream with a free FIFO drops no header while the tokens of each cycle fit one word: one header per cycle per stream is sustained.
-A cycle in which a stream's head must wait costs that stream one header at full rate.
-Such a cycle comes beside a sync or overflow token, after a restart of a busy stream, and in the pad cycle of every flush (see Flush), so each flush and each sync request costs every stream at full rate at least one header.
-The stream counts its drops, and an overflow token with the count (saturating at 65535) is emitted as soon as the packer has room for it.
+A cycle in which a stream's head must wait costs that stream one header at full rate, and the gap that the drop leaves clears the stream's backlog.
+A head waits when the tokens of the cycle do not fit one word: after a restart of a busy stream, whose next headers are residual tokens, beside a sync token, and in the pad cycle of every flush (see Flush).
+The stream counts its drops, and an overflow token carries the count (saturating at 65535).
+The overflow token goes in the first cycle in which every head that fits the word still fits beside it, so it never makes a head wait.
+Only when it has waited 16 cycles, because the heads keep every word full, is it placed ahead of them; it then still waits while the first head is a sync with a token too long to share the word with it.
 The count then restarts from the drops seen after it was taken.
+
+What a start, a restart and a flush cost at full rate was measured by the bench (run ``six_hits``, commit ``4a6ee27``, the default seed and seeds 1 to 5), with six streams at full rate, each with one ID on a stride of 0x100008:
+
+* the start of the six streams by one ``CTRL`` write drops 51 to 76 headers in all,
+* a sync request drops 51 to 76,
+* a flush drops 17 to 24,
+* the periodic restarts at a ``SYNC_INTERVAL`` of 512 drop 139 to 148 headers in 8,000 cycles, which hold 9 restarts, about 16 a restart,
+* and after each of them no header drops while the tokens of each cycle fit one word.
+
+A stream alone at full rate drops no header at a periodic restart (run ``single_stream``).
 Dropped headers never reach the stream's contexts, so a decoder stays in step across a drop.
 
 Words
@@ -283,7 +296,8 @@ Bits that do not yet fill a word wait for the next tokens.
 A partly full word leaves early only when a flush or a full stop pads it out with pad nibbles (see below).
 Every word is whole, so ``atb_bytes`` is always 15.
 
-With the ATB always ready and the buffer empty, a token reaches ``atb_data`` at most 12 cycles after its header was captured.
+At full rate, with the ATB always ready and the buffer empty, a token reaches ``atb_data`` at most 12 cycles after its header was captured.
+At lower rates a token waits in the packer until later tokens fill its word, or until a flush or a full stop pads the word out.
 The count runs from the rising edge that samples the tap handshake to the rising edge at which the ATB transfer that holds the token's last nibble completes.
 
 ATB master
@@ -300,10 +314,10 @@ Flush
 ~~~~~
 
 A flush starts on the rising edge at which ``atb_afvalid`` is sampled high.
-Every header captured at least two cycles before that edge is in a word that has been transferred before ``atb_afready`` rises.
+Every header captured at least two cycles before that edge is in a word whose transfer completes at an earlier edge than the one after which ``atb_afready`` is 1.
 Headers captured in the last two cycles before the edge may appear before or after the flush; that order is free.
 If the last such word is only partly full, it is padded out and sent.
-No token is chosen in the pad cycle, so a stream at full rate loses one header captured after the edge, which is counted and reported in an overflow token (see Overflow).
+No token is chosen in the pad cycle, so a stream at full rate drops headers captured after the edge, which are counted and reported in an overflow token (see Overflow for what a flush costs).
 ``atb_afready`` is then 1 for exactly one cycle, and the block waits for ``atb_afvalid`` to fall before it can start another flush.
 A flush during back-pressure waits for the ATB to take every word up to and including the last flushed word.
 A sync request during a flush is served as usual, and its sync tokens may appear before or after ``atb_afready``.
@@ -344,15 +358,19 @@ Only 32-bit accesses (``ahb_size`` = 2) to word addresses are supported.
 
 An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_resp`` = 1 with ``ahb_readyout`` = 0, then ``ahb_resp`` = 1 with ``ahb_readyout`` = 1.
 
+A ``CTRL`` write acts at the taps on the headers sampled from the third or fourth ``clk`` edge after the ``hclk`` edge that follows the one that completes the write, the fourth where the enable's synchronizer takes an extra cycle.
 A stream runs while its ``ENABLE`` bit is 1, and after the bit falls until a status sample requested after the fall shows the stream's enable echo at 0 and the stream idle.
 So a configuration write in the cycle after the enable write gets ERROR.
 After ``hresetn`` every stream counts as running until the first status sample shows it stopped, because the core may still be draining it.
-Software that has just reset the register file polls ``STATUS`` (``ENABLE_SEEN`` and ``BUSY`` both 0) before it writes a configuration.
+Right after ``hresetn`` rises, ``STATUS`` reads the cleared copy, 0, while every stream still counts as running, so a configuration write then gets ERROR.
+Software that has just reset the register file first waits 24 ``hclk`` cycles after ``hresetn`` rises, so that a status sample has arrived, and then polls ``STATUS`` (``ENABLE_SEEN`` and ``BUSY`` both 0) before it writes a configuration.
 While ``rst_n`` is high, a status sample reaches the registers within 24 ``hclk`` cycles at the plan's clock rates.
 
 An address phase taken while the register file is still in reset, in the few cycles after ``hresetn`` rises, is held.
 ``ahb_readyout`` is then 0 in its data phase until the register file can carry it out, and the access completes as it would later.
-While the register file is in reset, from the second rising edge of ``hclk`` with ``hresetn`` low until the synchronizer releases, ``ahb_readyout`` is 1 and ``ahb_resp`` is 0.
+While the register file is in reset, ``ahb_readyout`` is 1 and ``ahb_resp`` is 0 after the second rising edge of ``hclk`` with ``hresetn`` low (after the third at power-up, see Resets), and no write is taken from that second edge until the synchronizer releases.
+A write acts at the ``hclk`` edge after the one that completes it, and only if the register file is not in reset then, so a write that completes at the second edge of ``hresetn`` changes no register.
+A read in the data phase that follows a write returns the written value.
 
 A ``SYNC_INTERVAL`` write applies from the next enable.
 A ``TRACE_ID`` write applies once every stream is stopped and the trace buffer and ATB stage are empty, so that every word leaves with the ID it was packed under.
@@ -381,7 +399,7 @@ Reset values apply at ``hresetn``; "none" means the register keeps its value and
      - ``STATUS``
      - RO
      - 0
-     - [7:0] ``ENABLE_SEEN``, the enable echo of the latest status sample; [15:8] ``BUSY``, stream not idle in that sample
+     - [7:0] ``ENABLE_SEEN``, the enable echo of the latest status sample; [15:8] ``BUSY``, stream enabled, or still holding a header, a restart or a drop count that no overflow token has taken yet, in that sample
    * - 0x008
      - ``TRACE_ID``
      - RW
@@ -440,6 +458,7 @@ Reset values apply at ``hresetn``; "none" means the register keeps its value and
 
 Unused bits read 0 and are ignored on writes.
 ``HEADERS`` and ``DROPS`` are counted in the core and cleared by ``rst_n``.
+The core counts a header, traced or dropped, at the second ``clk`` edge after the edge that captures it.
 The values that you read are those of the latest status sample, so they lag the core by up to 24 ``hclk`` cycles.
 ``hresetn`` clears the register file's copy to 0 until the next sample arrives.
 
@@ -455,15 +474,15 @@ Each enters a two-stage synchronizer of its own clock.
    * - Reset
      - Minimum length
      - Clears
-     - Ports from the second clock edge of the reset until the synchronizer releases
+     - Ports during the reset, counted in rising edges of the reset's clock with the reset low, until the synchronizer releases
    * - ``rst_n``
      - 8 ``clk`` cycles
      - every core register: pipelines, FIFOs, context valid bits, credits, packer, buffer pointers, ATB stage, counters, synchronized enables, the core side of the status handshake
-     - taps ignored, ``atb_valid`` 0, ``atb_afready`` 0
+     - no header sampled from the second edge on is traced; ``atb_valid`` and ``atb_afready`` are 0 after the third edge, and a word stalled on the ATB can still be transferred at the third edge
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - ``CTRL``, the status copy, the AHB state and the ``hclk`` side of the status handshake; never the filters, ``TRACE_ID`` or ``SYNC_INTERVAL``
-     - ``ahb_readyout`` 1, ``ahb_resp`` 0, no write taken
+     - no write taken from the second edge on; ``ahb_resp`` 0 and ``ahb_readyout`` 1 after the second edge in operation; at power-up from an unknown state ``ahb_readyout`` may be 0 after the second edge and is 1 after the third
 
 ``rst_n`` alone, in traffic, drops every header and token in the core, including a word that is waiting in the ATB stage.
 The first token after it is a sync token of each enabled stream, since the synchronized enables are cleared and then seen to rise again.

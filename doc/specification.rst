@@ -128,10 +128,11 @@ With four entries a stream keeps four headers in six cycles, which is 4,000 head
 Six credits leave no slack at full rate.
 The selector pops at most one head of a stream a cycle, so a head that waits one cycle returns its credit one cycle late, and the header captured six cycles after the late head's own capture finds no credit and is dropped.
 The first wait of a stream at full rate therefore costs one header, and the gap that it leaves clears the backlog.
-A head waits when the batch can't hold it: when the tokens of a cycle do not fit one word (after a restart of a busy stream, whose next headers are residual tokens, or beside a sync or overflow token), and in the pad cycle of a flush, in which no token is chosen.
-Each flush and each sync request therefore costs every stream at full rate at least one header, counted in its overflow token.
+A head waits when the batch can't hold it: when the tokens of a cycle do not fit one word (after a restart of a busy stream, whose next headers are residual tokens, or beside a sync token), and in the pad cycle of a flush, in which no token is chosen.
+The overflow token that reports the drop must not make another head wait, or the drop it causes calls for the next overflow token (Selection and packing).
+What a start, a restart and a flush cost at full rate is given, with the run that measured it, in the interface description (Interface, Overflow).
 
-A restart is carried as a flag on the stream's next traced header, so a periodic restart costs no header of a fully loaded stream.
+A restart is carried as a flag on the stream's next traced header.
 Only in a cycle with no header does a restart enter alone and take a credit.
 
 Selection and packing
@@ -140,7 +141,8 @@ Selection and packing
 Each cycle the selector looks at the eight FIFO heads in round-robin order from a rotating pointer.
 It takes up to ``LANES`` heads, one per stream, while the batch stays within 128 bits.
 The batch may also hold one overflow token and one sync token, for a head that carries a restart.
-The overflow token is counted first, so that it can't starve, except that it waits one cycle when the first head in turn would not fit beside it, so that a long head can't starve either.
+The overflow token goes in a cycle in which every head that fits the word also fits beside it, so the budget that decides the fit leaves it out.
+Only after 16 cycles of waiting is it counted first, so that it can't starve while the heads keep every word full, and it then still waits while the first head is a sync too long to share the word with it.
 The sync token goes first in the batch and starts a new word, and the nibbles left in the word before it are padding.
 The packer keeps a residue of 0 to 128 bits (a 6-bit nibble count), places the batch after it in a 256-bit window, and emits the low word once 128 bits are held.
 Since a batch adds at most 128 bits and a word of 128 bits leaves in every cycle that holds one, the residue never exceeds 128 bits.
@@ -323,10 +325,10 @@ The nets above the clock gates, from each clock port to the stream gates' clock 
 
 Signal routing uses M1 to M7.
 The power grid uses only M8 and M9 above the cell rails.
-Straps of 0.8 um run north-south on M9 at a 2.7 um pitch for each net, and via stacks join them to the M1 rails (with an M2 copy) and to every M4 supply stripe of each SRAM, so every macro has at least one VDD and one VSS strap over it.
+Straps of 0.8 um run north-south on M9 at a 5.4 um pitch for each net (``PDN_STRAP_PITCH``), and via stacks join them to the M1 rails (with an M2 copy) and to every M4 supply stripe of each SRAM, so every macro has at least one VDD and one VSS strap over it.
 M8 carries only the stacks' landing pads, because horizontal M8 straps run parallel to the rails and can't feed them.
 Each stack is two cuts wide, since wider stacks leave M7 pads over the 0.64 um width limit of M7 and M5 pads at even multiples of the M5 minimum width.
-The drop is set by the rail length between stacks, so the strap pitch was chosen from the flow's estimate: 2.4% at 5.4 um, 1.7% at 3.6 um and 1.4% at 2.7 um (run r05).
+The drop is set by the rail length between stacks, so the strap pitch was chosen from sign-off ``ir`` on a routed database with its grid rebuilt at three pitches: 0.50% at 2.7 um, 0.75% at 4.05 um and 1.03% at 5.4 um (run r08, estimates on the typical-only SRAM view); 5.4 um keeps half the 2% limit free and leaves more M3 tracks.
 The macro's Liberty gives about 4.7 mW at 850 MHz (1.345 pJ per edge on each clock pin), more than the 1.5 mW that the specification assumes, and the grid is sized for the Liberty figure.
 Static IR drop must stay within 2% per rail.
 
