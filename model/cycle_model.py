@@ -15,6 +15,8 @@ from trace_model import (
 SYNC_BITS = 32
 HIT_BITS = 12
 OVERFLOW_BITS = 24
+# Cycles that an overflow token waits for room beside the heads before it is counted first
+OVERFLOW_PATIENCE = 16
 CLOSE = "close"
 
 # Stages 3, 4 and 5 sit between the credit check and the FIFO write
@@ -30,7 +32,7 @@ class CycleConfig:
     lanes: int = 6
     fifo_depth: int = 6
     credit_bypass: bool = False
-    overflow: str = "first"
+    overflow: str = "beside"
     selector: str = "window"
     sync_interval: int = 0
     buffer_depth: int = 128
@@ -72,6 +74,7 @@ class CycleModel:
         self.fifos = [deque() for _ in range(STREAMS)]
         self.pointer = 0
         self.overflow_pointer = 0
+        self.overflow_wait = 0
         self.fill = 0
         self.selected = None
         self.placed = None
@@ -133,9 +136,11 @@ class CycleModel:
 
         # Count one overflow token first so that it can't starve. Under the "first" policy it
         # waits when the first head would then not fit, because a sync and a long residual
-        # (up to 124 bits) would otherwise stay blocked while its stream keeps dropping.
+        # (up to 124 bits) would otherwise stay blocked while its stream keeps dropping. The
+        # "beside" policy of the RTL counts it first only after OVERFLOW_PATIENCE cycles of waiting.
         stream = self.next_overflow()
-        if stream is not None and self.config.overflow in ("first", "always"):
+        due = self.config.overflow == "beside" and self.overflow_wait >= OVERFLOW_PATIENCE
+        if stream is not None and (self.config.overflow in ("first", "always") or due):
             head = self.first_head()
             if self.config.overflow == "always" or head is None or head.bits + OVERFLOW_BITS <= WORD_BITS:
                 overflow = [self.take_overflow(stream)]
@@ -164,11 +169,17 @@ class CycleModel:
         if last is not None:
             self.pointer = (last + 1) % STREAMS
 
-        # Under the "last" policy an overflow token takes only the room left
+        # Under the "last" policy an overflow token takes only the room left, and under the
+        # "beside" policy too, since every head that fits then also fits beside it
         stream = self.next_overflow()
         if self.config.overflow == "last" and stream is not None and total + OVERFLOW_BITS <= WORD_BITS:
             if heads < self.config.lanes:
                 overflow = [self.take_overflow(stream)]
+        if self.config.overflow == "beside" and stream is not None and not overflow:
+            if total + OVERFLOW_BITS <= WORD_BITS:
+                overflow = [self.take_overflow(stream)]
+        if self.config.overflow == "beside":
+            self.overflow_wait = 0 if overflow or self.next_overflow() is None else self.overflow_wait + 1
 
         # Put the sync first so that it can start a word
         tokens = synced + overflow + others
