@@ -1506,11 +1506,38 @@ class bench_runs;
       sink.set_ready(atb_sink::ALWAYS);
       clk_wait(100);
     end
-    finish_trace();
     for (int s = 0; s < STREAMS; s++)
       overflow_tokens += sb.overflow_tokens[s];
     if (overflow_tokens == 0)
       fail("no overflow token appeared, so the back-pressure did not fill the buffer");
+    full_words_drop();
+    finish_trace();
+  endtask
+
+  // Eight streams at full rate whose residual tokens are 14 nibbles each (deltas of 7 nibbles, also across
+  // drops), so that two heads leave 4 nibbles of a word and an overflow token never fits beside them: it must
+  // still go, after its wait, with the ATB ready
+  task full_words_drop();
+    int tokens_before = 0;
+    int tokens_after = 0;
+    note("eight streams of 14-nibble residual tokens at full rate, ATB always ready");
+    sink.set_ready(atb_sink::ALWAYS);
+    for (int s = 0; s < STREAMS; s++) begin
+      source[s].setup_ids(1, 40'h100_0000);
+      source[s].second_stride[int'(source[s].ids[0])] = 40'h110_0000;
+      source[s].rate_percent = 100;
+      source[s].mode = stream_source::PREDICTABLE;
+    end
+    clk_wait(100);
+    for (int s = 0; s < STREAMS; s++)
+      tokens_before += sb.overflow_tokens[s];
+    clk_wait(400);
+    for (int s = 0; s < STREAMS; s++)
+      tokens_after += sb.overflow_tokens[s];
+    note($sformatf("%0d overflow tokens in 400 cycles of full words", tokens_after - tokens_before));
+    if (tokens_after - tokens_before < 400 / 20)
+      fail($sformatf("%0d overflow tokens in 400 cycles in which every word was full; one at least every 20 cycles expected",
+                     tokens_after - tokens_before));
   endtask
 
   // 11. End of trace: a flush after six hits, and a full stop without one
