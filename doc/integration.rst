@@ -340,6 +340,8 @@ The scan flops are stitched into 16 chains.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` and stays within one clock domain.
 You shift with both ``clk`` and ``hclk`` at 100 MHz, ``scan_en`` held at 1, and ``rst_n`` and ``hresetn`` held at 1.
 The test enable of each stream clock gate is ``scan_en``, which opens the gate for the shift.
+The ``shift`` constraints hold ``scan_en``'s 1 on the scan flops' SE pins and not on the port, so that the timing passes the shift clock through the stream gates: every scan flop is clocked, and the setup and hold of every scan path, the scan ports of every chain among them, are timed at each corner.
+``make shift-clocks`` checks this on a database (``scripts/shift_clocks.tcl``).
 In functional operation ``scan_en`` must be held at 0, and ``scan_out`` carries no functional data.
 
 ASAP7's scan flop (``SDFH``) has only an inverted output, and a chain with an odd number of flops inverts.
