@@ -18,6 +18,14 @@ Run r18 ([record](runs/r18_release12_candidate.rst)) built its 850 MHz database 
 Its sign-off passed 28 checks and failed only `record`, whose figures are release 1.1's, and its own final checks failed the clock tree (64.6 ps of `clk` register skew at SS, 94.5 ps at a tree pin).
 Both misses stand in `signoff/pending` with their figures.
 
+Release 1.2 also takes three repairs that came after run r18, so that the block is laid out once more (RTL frozen again at `f30bc0d`):
+
+* At full rate an overflow token no longer makes a head wait: it goes only beside every head that fits, and first only after 16 cycles of waiting (`f980125`). Before, six streams on a stride of 0x100008 lost about half their headers for good after a wait; now a run of the bench (`six_hits`) traces 6,000 of 6,000 headers a kilocycle from 3,000 cycles after their enable, and Interface, Overflow gives what a start, a sync request, a flush and the periodic restarts cost.
+* A register write acts one `hclk` cycle after its data phase and only if the register file is still out of reset, so a write that completes at the second edge of `hresetn` no longer takes a bus in reset's data (`f30bc0d`; bench run `hreset`).
+* The `shift` constraints hold `scan_en`'s 1 on the scan flops' SE pins, not on the port, so the stream gates pass the shift clock and every scan path, the scan ports of every chain among them, is timed (`bd8ded0`; own check `make shift-clocks`). The `shift` hold figures of release 1.1 in the table below time only the registers outside the stream gates, about one `clk` register in seven (1,973 of 13,989 on run r20's tree).
+
+Each bench run fails on the RTL of `f2f90ac` and passes on the repaired RTL, and `make shift-clocks` fails on the earlier constraint, kept as its bad case.
+
 ## Targets and results
 
 Every figure is from run r16 of release 1.1, read from the sign-off reports, `runs/signoff.csv` and the project's own checks.
@@ -47,7 +55,7 @@ The 880 MHz database is the 850 MHz database after ECO round 1, which added 4 sl
 
 You need the machine's sign-off command `signoff`, which is the project's sign-off and the only judge of SIGNOFF PASS, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 kit of `$FLOW_HOME/platforms/asap7`, which is read in place.
 The test command, which CI runs, is `make ci`.
-It runs the reference model's self-test, `signoff run` of lock, design, bench, coverage and mutants, the four-state check on the RTL, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database, and it ends with a line `N passed, N failed`.
+It runs the reference model's self-test, `signoff run` of lock, design, bench, coverage and mutants, the four-state check on the RTL, the flow through global placement with the floorplan and scan check, the shift clock check on the placed database with its bad case, and `signoff run --early` on the placed database, and it ends with a line `N passed, N failed`.
 
 | Target | Does |
 |---|---|
@@ -55,7 +63,7 @@ It runs the reference model's self-test, `signoff run` of lock, design, bench, c
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `postroute`, `final` | one flow stage from the previous stage's database in `build/flow` |
 | `make eco880` | one 880 MHz ECO round on a copy of the routed 850 MHz database, with its change list `eco/roundN_changes.txt` and round count |
 | `make signoff-only`, `make eco880-signoff-only` | the whole `signoff run` and the final checks of the 850 MHz or 880 MHz database as it stands |
-| `make final-checks`, `make clock-tree`, `make hold-buffers`, `make scan-shift`, `make four-state` | the project's own checks of the final database, or one of them alone |
+| `make final-checks`, `make clock-tree`, `make hold-buffers`, `make scan-shift`, `make shift-clocks`, `make four-state` | the project's own checks of the final database, or one of them alone |
 | `make handoff`, `make eco880-handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of both databases in `build/handoff/VARIANT`, or of the 880 MHz one |
 
 `FLOW_VARIANT=NAME` makes any flow, check or sign-off target work on a copy in `build/flow/results/asap7/trace_compressor/NAME`.
@@ -64,7 +72,7 @@ Each stage runs on a pinned thread count, so that a run repeats exactly: 4 threa
 
 ## Own checks
 
-The project's scripts in `scripts/` cover what the sign-off command does not: the scan shift through every chain, the four-state check, the floorplan and scan targets, the SLVT share, outline, routing and supply layers and frozen macros of the final database, the clock tree at every corner and mode, the hold buffer count, the spare cells and the ECO round count, and `scripts/power_parts.py` splits a sign-off power report into its parts.
+The project's scripts in `scripts/` cover what the sign-off command does not: the scan shift through every chain, the shift mode's clocks and scan port paths (`scripts/shift_clocks.tcl`), the four-state check, the floorplan and scan targets, the SLVT share, outline, routing and supply layers and frozen macros of the final database, the clock tree at every corner and mode, the hold buffer count, the spare cells and the ECO round count, and `scripts/power_parts.py` splits a sign-off power report into its parts.
 Each has been seen to fail on a bad input kept in `tests/cases/`, and a miss stands in `signoff/pending` under a key without a colon.
 On run r16 they passed 9 of 9 steps on each database (the spare check came later), and on release 1.0's final database (run r17) the clock tree check and hold buffer count fail.
 
