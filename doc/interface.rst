@@ -399,7 +399,7 @@ Reset values apply at ``hresetn``; "none" means the register keeps its value and
      - ``STATUS``
      - RO
      - 0
-     - [7:0] ``ENABLE_SEEN``, the enable echo of the latest status sample; [15:8] ``BUSY``, stream enabled, or still holding a header, a restart or a drop count that no overflow token has taken yet, in that sample
+     - [7:0] ``ENABLE_SEEN``, the enable echo of the latest status sample; [15:8] ``BUSY``, stream enabled (one ``clk`` cycle after ``ENABLE_SEEN``), or still holding a header, a restart or a drop count that no overflow token has taken yet, in that sample
    * - 0x008
      - ``TRACE_ID``
      - RW
@@ -484,7 +484,7 @@ Each enters a two-stage synchronizer of its own clock.
      - ``CTRL``, the status copy, the AHB state and the ``hclk`` side of the status handshake; never the filters, ``TRACE_ID`` or ``SYNC_INTERVAL``
      - no write taken from the second edge on; ``ahb_resp`` 0 and ``ahb_readyout`` 1 after the second edge in operation; at power-up from an unknown state ``ahb_readyout`` may be 0 after the second edge and is 1 after the third
 
-``rst_n`` alone, in traffic, drops every header and token in the core, including a word that is waiting in the ATB stage.
+``rst_n`` alone, in traffic, drops every header and token in the core, including a word that is waiting in the ATB stage, unless it is transferred at the third edge.
 The first token after it is a sync token of each enabled stream, since the synchronized enables are cleared and then seen to rise again.
 The register file keeps running, and its status copy shows the cleared counters at the next sample.
 
