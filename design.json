@@ -72,7 +72,8 @@
       "+test=filters",
       "+test=overflow",
       "+test=end_of_trace",
-      "+test=packer"
+      "+test=packer",
+      "+test=full_mix"
     ]
   },
   "spec": "doc/specification.rst",

@@ -615,9 +615,9 @@ class bench_runs;
     return total;
   endfunction
 
-  // Headers of streams 0 to 5 captured from one cycle to another and never traced, with each of them at full
-  // rate; returns once the last of them can have been traced
-  task full_rate_loss(longint unsigned from, longint unsigned to, output int lost);
+  // Headers of streams 0 to streams - 1 captured from one cycle to another and never traced, with each of them
+  // at full rate; returns once the last of them can have been traced
+  task full_rate_loss(longint unsigned from, longint unsigned to, output int lost, input int streams = 6);
     while (cycle < from)
       @(clk_done);
     sb.rate_count = 0;
@@ -625,7 +625,7 @@ class bench_runs;
     sb.rate_to = to;
     while (cycle < to + 40)
       @(clk_done);
-    lost = int'(6 * (to - from) - sb.rate_count);
+    lost = int'(streams * (to - from) - sb.rate_count);
     sb.rate_from = '1;
   endtask
 
@@ -1687,6 +1687,100 @@ class bench_runs;
                    sb.decoder.corner_words, sb.decoder.corner_batches));
   endtask
 
+  // 13. Hit and residual tokens on LANES streams at full rate, with each cycle's tokens within one word
+  task run_full_mix();
+    int lanes = trace_compressor_tb.dut.LANES;
+    int residual_lengths[4][2];
+
+    // Residual token lengths for each mix, with hits on the other streams
+    case (lanes)
+      4: residual_lengths = '{'{17, 0}, '{11, 11}, '{10, 13}, '{12, 14}};
+      5: residual_lengths = '{'{14, 0}, '{9, 10}, '{10, 10}, '{11, 12}};
+      6: residual_lengths = '{'{11, 0}, '{13, 0}, '{8, 9}, '{17, 0}};
+      7: residual_lengths = '{'{8, 0}, '{10, 0}, '{11, 0}, '{14, 0}};
+      8: residual_lengths = '{'{8, 0}, '{9, 0}, '{10, 0}, '{11, 0}};
+      default: begin
+        fail($sformatf("no full-rate mixes for LANES %0d", lanes));
+        return;
+      end
+    endcase
+    for (int mix = 0; mix < 4; mix++) begin
+      longint unsigned enable_at;
+      longint unsigned dropped;
+      int residual_streams = 0;
+      int nibbles = 0;
+      string lengths = "";
+
+      if (mix > 0)
+        stop_streams();
+      start_trace(0);
+
+      // Hits on the first streams, residual tokens on the last
+      foreach (residual_lengths[mix][k])
+        if (residual_lengths[mix][k] > 0)
+          residual_streams++;
+      for (int s = 0; s < STREAMS; s++)
+        source[s].mode = stream_source::IDLE;
+      for (int s = 0; s < lanes; s++) begin
+        int k = s - (lanes - residual_streams);
+        int length = full_rate_source(s, k < 0 ? 3 : residual_lengths[mix][k]);
+        nibbles += length;
+        if (k > 0)
+          lengths = {lengths, " and "};
+        if (k >= 0)
+          lengths = {lengths, $sformatf("%0d", length)};
+      end
+      note($sformatf("%0d streams of hit tokens and %0d of %s-nibble residual tokens at full rate, %0d nibbles a cycle",
+                     lanes - residual_streams, residual_streams, lengths, nibbles));
+
+      clk_wait(random_range(1, 8));
+      reg_write(REG_CTRL, 32'((1 << lanes) - 1));
+      enable_at = cycle;
+      dropped = dropped_total();
+      clk_wait(2900);
+      note($sformatf("%0d nibbles a cycle: start of %0d streams dropped %0d headers", nibbles, lanes,
+                     dropped_total() - dropped));
+
+      // A batch of exactly one word leaves no room for a head that waited to catch up, so the
+      // 32-nibble mix is measured and not judged
+      for (int window = 3000; window <= 7000; window += 4000) begin
+        string measured = "";
+        int lost;
+        full_rate_loss(enable_at + window, enable_at + window + 1000, lost, lanes);
+        if (nibbles >= WORD_NIBBLES)
+          measured = " (measured only)";
+        note($sformatf("%0d nibbles a cycle: %0d of %0d headers traced from cycle %0d to %0d after the enable, %0d dropped%s",
+                       nibbles, 1000 * lanes - lost, 1000 * lanes, window, window + 1000, lost, measured));
+        if (lost != 0 && nibbles < WORD_NIBBLES)
+          fail($sformatf("%0d headers dropped in 1000 cycles at %0d nibbles a cycle, %0d cycles after the enable",
+                         lost, nibbles, window));
+      end
+    end
+    finish_trace();
+  endtask
+
+  // Set stream s at full rate on one ID with fixed attributes. A length of 3 gives hits on a stride of 0x100008
+  // from the third header on; a longer one gives residual tokens of that length from the second header on, since
+  // the address steps by two deltas of length - 7 nibbles in turn. Returns the length given by the deltas.
+  function int full_rate_source(int s, int length);
+    logic [11:0] id = 12'((s << 9) | 3);
+    logic [39:0] delta = length > 3 ? 40'h1 << (4 * (length - 8)) : 40'h10_0008;
+    source[s].ids.delete();
+    source[s].next_address.delete();
+    source[s].stride.delete();
+    source[s].second_stride.delete();
+    source[s].attributes.delete();
+    source[s].add_id(id, {4'(8 + s), 36'(random32()) << 4}, delta, {4'(s), 3'(s + 1), 4'(s + 2), 2'b01, 3'd3, 8'd0});
+    source[s].rotate = 0;
+    source[s].rate_percent = 100;
+    source[s].stall_percent = 0;
+    source[s].mode = stream_source::PREDICTABLE;
+    if (length <= 3)
+      return 3;
+    source[s].second_stride[int'(id)] = delta << 1;
+    return 7 + delta_nibbles(delta);
+  endfunction
+
   task run(string name);
     case (name)
       "workload": run_workload();
@@ -1701,6 +1795,7 @@ class bench_runs;
       "overflow": run_overflow();
       "end_of_trace": run_end_of_trace();
       "packer": run_packer();
+      "full_mix": run_full_mix();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
