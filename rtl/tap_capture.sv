@@ -25,6 +25,7 @@ module tap_capture
   input  logic [ID_WIDTH-1:0]           id_mask,
   input  logic                          restart_request,
   input  logic                          fifo_pop,
+  input  logic                          fifo_merge,
   input  logic                          overflow_take,
   output logic                          read_enable,
   output logic [INDEX_WIDTH-1:0]        read_index,
@@ -134,13 +135,23 @@ module tap_capture
 
   // Count the credits
   // The selector's pop is already registered and returns its credit at the
-  // same edge. Both outcomes of the spend are prepared, and the filter result
-  // only picks one of them.
+  // same edge. A token that joined the FIFO's tail entry took no entry, so
+  // its credit returns a cycle after the merge. Both outcomes of the spend
+  // are prepared, and the filter result only picks one of them.
   logic [CREDIT_WIDTH-1:0] credits_kept;
   logic [CREDIT_WIDTH-1:0] credits_spent;
   logic                    spend;
+  logic                    merge_seen;
 
-  assign credits_kept = credits + CREDIT_WIDTH'(fifo_pop);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_seen <= 1'b0;
+    end else begin
+      merge_seen <= fifo_merge;
+    end
+  end
+
+  assign credits_kept = credits + CREDIT_WIDTH'(fifo_pop) + CREDIT_WIDTH'(merge_seen);
   assign credits_spent = credits_kept - 1'b1;
   assign spend = credit_free & (passed | restart_pending);
 

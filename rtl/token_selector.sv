@@ -9,11 +9,13 @@ module token_selector
   input  logic [STREAMS-1:0]                          fifo_write,
   input  logic [STREAMS-1:0]                          fifo_restart,
   input  logic [STREAMS-1:0][NIBBLE_COUNT_WIDTH-1:0]  fifo_nibbles,
+  input  logic [STREAMS-1:0]                          fifo_merge,
   input  logic [STREAMS-1:0][DROP_COUNT_WIDTH-1:0]    overflow_count,
   input  logic [STREAMS-1:0]                          entry_taken,
   input  logic [STREAMS-1:0]                          enable,
   input  logic [STREAMS-1:0]                          stream_busy,
   output logic [STREAMS-1:0]                          fifo_pop,
+  output logic                                        merge_allow,
   output logic [STREAMS-1:0]                          overflow_take,
   output logic [STREAMS-1:0]                          restart_request,
   input  logic [15:0]                                 sync_interval,
@@ -36,7 +38,7 @@ module token_selector
 
   localparam int SUM_WIDTH = 8;
   localparam int COUNT_WIDTH = 4;
-  localparam int ENTRY_WIDTH = 3;
+  localparam int ENTRY_WIDTH = $clog2(CREDITS + 1);
   localparam int WORD_NIBBLES = 32;
   localparam int SYNC_NIBBLES = 8;
   localparam int OVERFLOW_NIBBLES = 6;
@@ -163,6 +165,7 @@ module token_selector
   logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         copy_restart;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] copy_nibbles;
   logic [STREAMS-1:0]                                         write_order;
+  logic [STREAMS-1:0]                                         merge_order;
   logic [STREAMS-1:0]                                         write_restart_order;
   logic [STREAMS-1:0][NIBBLE_COUNT_WIDTH-1:0]                 write_nibbles_order;
 
@@ -189,7 +192,8 @@ module token_selector
     for (int position = 0; position < STREAMS; position++) begin
       logic [STREAMS-1:0] select;
       select = position_stream[position];
-      write_order[position] = (select & fifo_write) != '0;
+      write_order[position] = (select & fifo_write & ~fifo_merge) != '0;
+      merge_order[position] = (select & fifo_merge) != '0;
       write_restart_order[position] = (select & fifo_restart) != '0;
       write_nibbles_order[position] = '0;
       for (int stream = 0; stream < STREAMS; stream++) begin
@@ -223,6 +227,7 @@ module token_selector
       logic [FIFO_DEPTH-1:0]                         valid_row;
       logic [FIFO_DEPTH-1:0]                         restart_row;
       logic [FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] nibbles_row;
+      logic [FIFO_DEPTH-1:0]                         tail_row;
       logic [FIFO_DEPTH-1:0]                         restart_hold;
       logic [FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] nibbles_hold;
       logic [FIFO_DEPTH-1:0]                         restart_shift;
@@ -235,6 +240,12 @@ module token_selector
       valid_row = copy_valid[position];
       restart_row = copy_restart[position];
       nibbles_row = copy_nibbles[position];
+      tail_row = valid_row & ~(valid_row >> 1);
+      for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+        if (merge_order[position] && tail_row[slot]) begin
+          nibbles_row[slot] = nibbles_row[slot] + write_nibbles_order[position];
+        end
+      end
       shifted = valid_row >> 1;
       slot_hold = {FIFO_DEPTH{write_order[position]}} & ~valid_row & {valid_row[FIFO_DEPTH-2:0], 1'b1};
       slot_shift = {FIFO_DEPTH{write_order[position]}} & ~shifted & {shifted[FIFO_DEPTH-2:0], 1'b1};
@@ -642,7 +653,8 @@ module token_selector
 
   always_comb begin
     for (int position = 0; position < STREAMS; position++) begin
-      in_flight_kept[position] = in_flight[position] + ENTRY_WIDTH'(entry_order[position]);
+      in_flight_kept[position] = in_flight[position] + ENTRY_WIDTH'(entry_order[position])
+                               - ENTRY_WIDTH'(merge_order[position]);
       in_flight_taken[position] = in_flight_kept[position] - ENTRY_WIDTH'(1);
       in_flight_next[position] = take[position] ? in_flight_taken[position] : in_flight_kept[position];
       flush_left_taken[position] = flush_left[position] - ENTRY_WIDTH'(1);
@@ -702,6 +714,11 @@ module token_selector
       flush_drained <= flush_state == FLUSH_DRAIN && flush_left == '0 && !pad_issue;
     end
   end
+
+  // Hold tokens apart while a flush drains
+  // The flush counts the entries that it waits for, so no token may join an
+  // entry between the flush point and the pad.
+  assign merge_allow = flush_state != FLUSH_DRAIN;
 
   // Pad out the last word when tracing stops
   logic quiet;
@@ -782,6 +799,7 @@ module token_selector
         valid_row = copy_valid[position];
         assert (in_flight[position] <= ENTRY_WIDTH'(CREDITS));
         assert (!(write_order[position] && !take[position] && valid_row[FIFO_DEPTH-1]));
+        assert (!(merge_order[position] && !valid_row[1]));
         if (position > 0) begin
           assert (!(fits[position] && !fits[position - 1]));
         end

@@ -285,6 +285,8 @@ module trace_compressor
   logic [STREAMS-1:0][DROP_COUNT_WIDTH-1:0]   overflow_count;
   logic [STREAMS-1:0]                         entry_taken;
   logic [STREAMS-1:0]                         fifo_pop;
+  logic [STREAMS-1:0]                         fifo_merge;
+  logic                                       merge_allow;
   logic [STREAMS-1:0]                         overflow_take;
   logic [STREAMS-1:0]                         restart_request;
 
@@ -346,6 +348,7 @@ module trace_compressor
       .id_mask         (id_mask[stream]),
       .restart_request (restart_request[stream]),
       .fifo_pop        (fifo_pop[stream]),
+      .fifo_merge      (fifo_merge[stream]),
       .overflow_take   (overflow_take[stream]),
       .read_enable     (read_enable),
       .read_index      (read_index),
@@ -412,6 +415,8 @@ module trace_compressor
       .write_token    (fifo_token),
       .write_nibbles  (fifo_nibbles[stream]),
       .pop            (fifo_pop[stream]),
+      .merge_allow    (merge_allow),
+      .merge          (fifo_merge[stream]),
       .head_valid     (head_valid[stream]),
       .head_restart   (head_restart[stream]),
       .head_token     (head_token[stream]),
@@ -438,11 +443,13 @@ module trace_compressor
     .fifo_write       (fifo_write),
     .fifo_restart     (fifo_restart),
     .fifo_nibbles     (fifo_nibbles),
+    .fifo_merge       (fifo_merge),
     .overflow_count   (overflow_count),
     .entry_taken      (entry_taken),
     .enable           (enable),
     .stream_busy      (stream_busy),
     .fifo_pop         (fifo_pop),
+    .merge_allow      (merge_allow),
     .overflow_take    (overflow_take),
     .restart_request  (restart_request),
     .sync_interval    (sync_interval),

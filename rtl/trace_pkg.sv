@@ -49,8 +49,8 @@ package trace_pkg;
   localparam int DELTA_NIBBLES_WIDTH = 4;
 
   // Credits and counters
-  localparam int CREDITS = 6;
-  localparam int FIFO_DEPTH = 6;
+  localparam int CREDITS = 8;
+  localparam int FIFO_DEPTH = 8;
   localparam int HEADER_COUNT_WIDTH = 32;
   localparam int DROP_COUNT_WIDTH = 16;
 
