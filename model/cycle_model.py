@@ -17,6 +17,8 @@ HIT_BITS = 12
 OVERFLOW_BITS = 24
 # Cycles that an overflow token waits for room beside the heads before it is counted first
 OVERFLOW_PATIENCE = 16
+# Longest FIFO entry that a token of a stream that is behind may join
+MERGE_BITS = 48
 CLOSE = "close"
 
 # Stages 3, 4 and 5 sit between the credit check and the FIFO write
@@ -30,7 +32,8 @@ BUFFER_MARGIN = 8
 @dataclass
 class CycleConfig:
     lanes: int = 6
-    fifo_depth: int = 6
+    fifo_depth: int = 8
+    merge_bits: int = MERGE_BITS
     credit_bypass: bool = False
     overflow: str = "beside"
     selector: str = "window"
@@ -40,23 +43,25 @@ class CycleConfig:
 
 
 class Entry:
-    __slots__ = ("stream", "restart", "token", "capture")
+    __slots__ = ("stream", "restart", "token", "capture", "joined")
 
     def __init__(self, stream, restart, token, capture):
         self.stream = stream
         self.restart = restart
         self.token = token
         self.capture = capture
+        self.joined = []
 
     @property
     def bits(self):
-        return (SYNC_BITS if self.restart else 0) + (self.token.bits if self.token else 0)
+        return ((SYNC_BITS if self.restart else 0) + (self.token.bits if self.token else 0)
+                + sum(token.bits for token in self.joined))
 
     def tokens(self):
         tokens = [sync_token(self.stream)] if self.restart else []
         if self.token:
             tokens.append(self.token)
-        return tokens
+        return tokens + self.joined
 
 
 class CycleModel:
@@ -343,6 +348,7 @@ class CycleModel:
         if self.word_register is not None:
             self.count_word(enables, requests)
         self.placed = self.selected
+        unchosen = [len(fifo) for fifo in self.fifos]
         self.selected, pops = self.select()
 
         # Stages 2 to 5
@@ -354,13 +360,22 @@ class CycleModel:
             pipe = self.pipes[stream]
             pipe.appendleft(entry)
             written = pipe.pop()
+            joined = 0
             if written is not None:
-                self.fifos[stream].append(written)
-                if len(self.fifos[stream]) > self.config.fifo_depth:
+                # A token of a stream that is behind joins the tail entry, and its credit returns
+                fifo = self.fifos[stream]
+                tail = fifo[-1] if fifo else None
+                if (unchosen[stream] >= 2 and not written.restart and tail is not None and not tail.restart
+                        and tail.bits + written.bits <= self.config.merge_bits):
+                    tail.joined.append(written.token)
+                    joined = 1
+                else:
+                    fifo.append(written)
+                if len(fifo) > self.config.fifo_depth:
                     raise AssertionError("cycle %d: stream %d FIFO overflow" % (cycle, stream))
             self.max_fifo = max(self.max_fifo, len(self.fifos[stream]))
             self.credits[stream] += self.credit_return[stream] - spent
-            self.credit_return[stream] = pops[stream]
+            self.credit_return[stream] = pops[stream] + joined
             self.periodic_request[stream] = requests[stream]
         self.accepted.append(accepted)
         self.enabled = list(enables)
@@ -432,6 +447,23 @@ def long_token_workload(cycles):
         yield headers, enables
 
 
+def mixed_workload(cycles, residual_delta=0x1000):
+    # Streams 0 to 4 give hits on a stride of 0x100008, and stream 5 residual tokens from two
+    # deltas in turn, all at full rate from one enable
+    enables = [stream < 6 for stream in range(STREAMS)]
+    addresses = [(8 + stream) << 36 for stream in range(6)]
+    for cycle in range(cycles):
+        headers = {}
+        for stream in range(6):
+            if stream < 5:
+                addresses[stream] += 0x100008
+            else:
+                addresses[stream] += residual_delta << (cycle % 2)
+            headers[stream] = Header((stream << 9) | 3, addresses[stream] & ((1 << 40) - 1), length=0, size=3,
+                                     burst=1, cache=stream + 2, prot=stream + 1, qos=stream)
+        yield headers, enables
+
+
 def run(model, workload):
     for headers, enables in workload:
         model.step(headers, enables)
@@ -442,8 +474,8 @@ def run(model, workload):
 # Review cases
 
 def full_rate_case(fifo_depth=6, lanes=6, selector="window", credit_bypass=False, sync_interval=0,
-                   stride=64, overflow="first"):
-    config = CycleConfig(lanes=lanes, fifo_depth=fifo_depth, selector=selector,
+                   stride=64, overflow="first", merge_bits=0):
+    config = CycleConfig(lanes=lanes, fifo_depth=fifo_depth, selector=selector, merge_bits=merge_bits,
                          credit_bypass=credit_bypass, sync_interval=sync_interval, overflow=overflow)
     model = run(CycleModel(config), hit_stream_workload(6, 2000, stride))
     window = (540, 1540)
@@ -455,6 +487,16 @@ def full_rate_case(fifo_depth=6, lanes=6, selector="window", credit_bypass=False
         "latency_max": max(latencies),
         "max_residue": model.max_residue,
         "max_window": model.max_window,
+        "model": model,
+    }
+
+
+def mixed_case(fifo_depth=8, merge_bits=MERGE_BITS, residual_delta=0x1000):
+    config = CycleConfig(fifo_depth=fifo_depth, merge_bits=merge_bits)
+    model = run(CycleModel(config), mixed_workload(8000, residual_delta))
+    return {
+        "window_3000": model.headers_between(3000, 4000),
+        "window_7000": model.headers_between(7000, 8000),
         "model": model,
     }
 
@@ -514,6 +556,14 @@ CASES = (
 )
 
 
+MIXED_CASES = (
+    ("D = 8, joined entries up to 48 bits, 44-bit residuals", {}),
+    ("D = 8, joined entries up to 48 bits, 52-bit residuals", {"residual_delta": 0x100000}),
+    ("D = 6, no joined entries, 44-bit residuals", {"fifo_depth": 6, "merge_bits": 0}),
+    ("D = 8, no joined entries, 44-bit residuals", {"merge_bits": 0}),
+)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the cycle model's throughput, residue and latency cases.")
     parser.parse_args()
@@ -529,6 +579,11 @@ def main():
         result = long_token_case(policy)
         print("  overflow token %-6s %5d headers/kcycle, %5d drops, %4d headers of stream 0" %
               (policy, result["headers_per_kcycle"], result["drops"], len(result["model"].traced_headers(0))))
+    print("five hit streams and one of residual tokens at full rate from one enable, 1000-cycle windows")
+    for label, arguments in MIXED_CASES:
+        result = mixed_case(**arguments)
+        print("  %-58s %5d and %5d headers/kcycle, %5d drops" %
+              (label, result["window_3000"], result["window_7000"], sum(result["model"].drops)))
     result = single_stream_case()
     print("one stream, 1000 headers back to back, SYNC_INTERVAL = 2: %d traced, %d drops, "
           "%d restarts carried, %d alone, latency up to %d" %

@@ -11,7 +11,7 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cycle_model import (  # noqa: E402
-    CycleConfig, CycleModel, full_rate_case, long_token_case, residue_case, single_stream_case,
+    CycleConfig, CycleModel, full_rate_case, long_token_case, mixed_case, residue_case, single_stream_case,
 )
 from trace_decoder import DecodeError, TraceDecoder, compare, decode, starts_with_sync  # noqa: E402
 from trace_model import (  # noqa: E402
@@ -375,6 +375,21 @@ def review_case_r1():
     check(3950 <= result["headers_per_kcycle"] <= 4050, "D = 4 near 4 of 6")
     check(4750 <= bypass["headers_per_kcycle"] <= 4850, "D = 4 with bypass near 4 of 5")
     check(result["drops"] > 0, "D = 4 drops")
+
+
+@test
+def stream_behind_at_full_rate():
+    result = mixed_case()
+    before = mixed_case(fifo_depth=6, merge_bits=0)
+    print("  five hit streams and one of 44-bit residuals: %d and %d headers/kcycle from 3000 and 7000 cycles, "
+          "%d drops" % (result["window_3000"], result["window_7000"], sum(result["model"].drops)))
+    print("  same with D = 6 and no joined entries: %d and %d headers/kcycle" %
+          (before["window_3000"], before["window_7000"]))
+    check_equal(result["window_3000"], 6000, "headers from 3000 cycles")
+    check_equal(result["window_7000"], 6000, "headers from 7000 cycles")
+    check(before["window_7000"] < 6000, "D = 6 without joined entries keeps up")
+    model = result["model"]
+    check_decode(model.words, model.log, 0, "joined entries")
 
 
 @test
