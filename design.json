@@ -72,8 +72,7 @@
       "+test=filters",
       "+test=overflow",
       "+test=end_of_trace",
-      "+test=packer",
-      "+test=full_mix"
+      "+test=packer"
     ]
   },
   "spec": "doc/specification.rst",

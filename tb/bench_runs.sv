@@ -9,6 +9,7 @@ class bench_runs;
   stream_source source[STREAMS];
   atb_sink sink;
   ahb_master ahb;
+  int lanes;
 
   function new(bench_env env);
     this.env = env;
@@ -458,6 +459,7 @@ class bench_runs;
   task run_six_hits();
     longint unsigned early_before;
     full_rate_from_enable();
+    full_rate_mixes();
     early_before = sb.early_words;
     start_trace(0);
     sb.expect_no_drops = 1;
@@ -1687,32 +1689,36 @@ class bench_runs;
                    sb.decoder.corner_words, sb.decoder.corner_batches));
   endtask
 
-  // 13. Hit and residual tokens on LANES streams at full rate, with each cycle's tokens within one word
-  task run_full_mix();
-    int lanes = trace_compressor_tb.dut.LANES;
-    int residual_lengths[4][2];
+  // Hit and residual tokens on LANES streams at full rate, with each cycle's tokens within one word: a head
+  // that waits may cost headers while the restarts of the enable pass, but no header drops in a window long
+  // after them, except at exactly 32 nibbles a cycle, which leaves no room to catch up and is only measured
+  task full_rate_mixes();
+    int residual_lengths[5][2];
+    int used[5];
 
-    // Residual token lengths for each mix, with hits on the other streams
+    // Streams used and residual token lengths of each mix, with hits on the other streams; the fourth mix
+    // uses four streams, two of them residual, whose backlog can only move between them
     case (lanes)
-      4: residual_lengths = '{'{17, 0}, '{11, 11}, '{10, 13}, '{12, 14}};
-      5: residual_lengths = '{'{14, 0}, '{9, 10}, '{10, 10}, '{11, 12}};
-      6: residual_lengths = '{'{11, 0}, '{13, 0}, '{8, 9}, '{17, 0}};
-      7: residual_lengths = '{'{8, 0}, '{10, 0}, '{11, 0}, '{14, 0}};
-      8: residual_lengths = '{'{8, 0}, '{9, 0}, '{10, 0}, '{11, 0}};
+      4: residual_lengths = '{'{17, 0}, '{10, 13}, '{11, 12}, '{11, 11}, '{12, 14}};
+      5: residual_lengths = '{'{14, 0}, '{9, 10}, '{10, 10}, '{11, 11}, '{11, 12}};
+      6: residual_lengths = '{'{11, 0}, '{13, 0}, '{8, 9}, '{11, 11}, '{17, 0}};
+      7: residual_lengths = '{'{8, 0}, '{10, 0}, '{11, 0}, '{11, 11}, '{14, 0}};
+      8: residual_lengths = '{'{8, 0}, '{9, 0}, '{10, 0}, '{11, 11}, '{11, 0}};
       default: begin
         fail($sformatf("no full-rate mixes for LANES %0d", lanes));
         return;
       end
     endcase
-    for (int mix = 0; mix < 4; mix++) begin
+    used = '{lanes, lanes, lanes, 4, lanes};
+    if (lanes == 4)
+      used[2] = 3;
+    for (int mix = 0; mix < 5; mix++) begin
       longint unsigned enable_at;
       longint unsigned dropped;
       int residual_streams = 0;
       int nibbles = 0;
       string lengths = "";
 
-      if (mix > 0)
-        stop_streams();
       start_trace(0);
 
       // Hits on the first streams, residual tokens on the last
@@ -1721,8 +1727,8 @@ class bench_runs;
           residual_streams++;
       for (int s = 0; s < STREAMS; s++)
         source[s].mode = stream_source::IDLE;
-      for (int s = 0; s < lanes; s++) begin
-        int k = s - (lanes - residual_streams);
+      for (int s = 0; s < used[mix]; s++) begin
+        int k = s - (used[mix] - residual_streams);
         int length = full_rate_source(s, k < 0 ? 3 : residual_lengths[mix][k]);
         nibbles += length;
         if (k > 0)
@@ -1731,14 +1737,14 @@ class bench_runs;
           lengths = {lengths, $sformatf("%0d", length)};
       end
       note($sformatf("%0d streams of hit tokens and %0d of %s-nibble residual tokens at full rate, %0d nibbles a cycle",
-                     lanes - residual_streams, residual_streams, lengths, nibbles));
+                     used[mix] - residual_streams, residual_streams, lengths, nibbles));
 
       clk_wait(random_range(1, 8));
-      reg_write(REG_CTRL, 32'((1 << lanes) - 1));
+      reg_write(REG_CTRL, 32'((1 << used[mix]) - 1));
       enable_at = cycle;
       dropped = dropped_total();
       clk_wait(2900);
-      note($sformatf("%0d nibbles a cycle: start of %0d streams dropped %0d headers", nibbles, lanes,
+      note($sformatf("%0d nibbles a cycle: start of %0d streams dropped %0d headers", nibbles, used[mix],
                      dropped_total() - dropped));
 
       // A batch of exactly one word leaves no room for a head that waited to catch up, so the
@@ -1746,16 +1752,19 @@ class bench_runs;
       for (int window = 3000; window <= 7000; window += 4000) begin
         string measured = "";
         int lost;
-        full_rate_loss(enable_at + window, enable_at + window + 1000, lost, lanes);
+        full_rate_loss(enable_at + window, enable_at + window + 1000, lost, used[mix]);
         if (nibbles >= WORD_NIBBLES)
           measured = " (measured only)";
         note($sformatf("%0d nibbles a cycle: %0d of %0d headers traced from cycle %0d to %0d after the enable, %0d dropped%s",
-                       nibbles, 1000 * lanes - lost, 1000 * lanes, window, window + 1000, lost, measured));
+                       nibbles, 1000 * used[mix] - lost, 1000 * used[mix], window, window + 1000, lost, measured));
         if (lost != 0 && nibbles < WORD_NIBBLES)
           fail($sformatf("%0d headers dropped in 1000 cycles at %0d nibbles a cycle, %0d cycles after the enable",
                          lost, nibbles, window));
       end
+      stop_streams();
     end
+
+    // Settle the drops of the last mix against its overflow tokens before the next part
     finish_trace();
   endtask
 
@@ -1795,7 +1804,6 @@ class bench_runs;
       "overflow": run_overflow();
       "end_of_trace": run_end_of_trace();
       "packer": run_packer();
-      "full_mix": run_full_mix();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -7,6 +7,7 @@ module trace_compressor_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  parameter int LANES = 6;
   localparam int WATCHDOG_US = 200;
 
   // Clocks and resets
@@ -55,7 +56,9 @@ module trace_compressor_tb;
   logic [15:0] scan_in = 0;
   logic [15:0] scan_out;
 
-  trace_compressor dut (
+  trace_compressor #(
+    .LANES (LANES)
+  ) dut (
     .tap0_arvalid(taps[0].valid),
     .tap0_arready(taps[0].ready),
     .tap0_arid(taps[0].header.id),
@@ -234,6 +237,7 @@ module trace_compressor_tb;
     else
       env = new(16, 6, period_ns, verbose);
     runs = new(env);
+    runs.lanes = LANES;
     taps = '0;
     running = 1;
 
