@@ -24,9 +24,6 @@ module token_fifo
   logic [FIFO_DEPTH-1:0]                 occupied;
   logic [FIFO_DEPTH-1:0]                 entry_restart;
   logic [FIFO_DEPTH-1:0][DATA_WIDTH-1:0] entry_data;
-  logic [DATA_WIDTH-1:0]                 write_data;
-
-  assign write_data = {write_nibbles, write_token};
 
   // Append a short token to the tail entry when the stream is behind
   // At full rate the selector takes at most one entry of a stream a cycle, so
@@ -39,23 +36,27 @@ module token_fifo
   // would hold its stream back instead.
   localparam int MERGE_NIBBLES = 12;
   localparam int MERGE_BITS = 4 * MERGE_NIBBLES;
+  localparam int TAIL_BITS = MERGE_BITS - 12;
 
   logic [FIFO_DEPTH-1:0]         tail;
   logic                          tail_restart;
   logic [NIBBLE_COUNT_WIDTH-1:0] tail_nibbles;
+  logic [TAIL_BITS-1:0]          tail_token;
   logic                          behind;
   logic                          room;
-  logic [TOKEN_WIDTH-1:0]        appended;
   logic                          place;
+  logic [DATA_WIDTH-1:0]         write_data;
 
   assign tail = occupied & ~(occupied >> 1);
 
   always_comb begin
     tail_restart = 1'b0;
     tail_nibbles = '0;
+    tail_token = '0;
     for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
       tail_restart = tail_restart | (tail[slot] & entry_restart[slot]);
       tail_nibbles = tail_nibbles | ({NIBBLE_COUNT_WIDTH{tail[slot]}} & entry_data[slot][TOKEN_WIDTH +: NIBBLE_COUNT_WIDTH]);
+      tail_token = tail_token | ({TAIL_BITS{tail[slot]}} & entry_data[slot][TAIL_BITS-1:0]);
     end
   end
 
@@ -63,75 +64,88 @@ module token_fifo
   assign room = 6'(tail_nibbles) + 6'(write_nibbles) <= 6'(MERGE_NIBBLES);
   assign merge = write & ~write_restart & merge_allow & behind & ~tail_restart & room;
   assign place = write & ~merge;
-  assign appended = TOKEN_WIDTH'(MERGE_BITS'(write_token[MERGE_BITS-1:0] << (4 * tail_nibbles)));
+
+  // Write the joined entry through the write port, into the tail's slot
+  always_comb begin
+    if (merge) begin
+      write_data = {tail_nibbles + write_nibbles,
+                    TOKEN_WIDTH'(MERGE_BITS'(tail_token) | MERGE_BITS'(write_token[MERGE_BITS-1:0] << (4 * tail_nibbles[3:0])))};
+    end else begin
+      write_data = {write_nibbles, write_token};
+    end
+  end
 
   // Find the write slot with and without a pop
   // The pop arrives late from the selector, so both outcomes are prepared and
   // the pop only picks one of them.
   logic [FIFO_DEPTH-1:0] shifted;
+  logic [FIFO_DEPTH-1:0] slot_new_hold;
+  logic [FIFO_DEPTH-1:0] slot_new_shift;
   logic [FIFO_DEPTH-1:0] slot_hold;
   logic [FIFO_DEPTH-1:0] slot_shift;
+  logic [FIFO_DEPTH-1:0] occupied_hold;
+  logic [FIFO_DEPTH-1:0] occupied_shift;
 
   assign shifted = occupied >> 1;
-  assign slot_hold = {FIFO_DEPTH{place}} & ~occupied & {occupied[FIFO_DEPTH-2:0], 1'b1};
-  assign slot_shift = {FIFO_DEPTH{place}} & ~shifted & {shifted[FIFO_DEPTH-2:0], 1'b1};
+  assign slot_new_hold = {FIFO_DEPTH{place}} & ~occupied & {occupied[FIFO_DEPTH-2:0], 1'b1};
+  assign slot_new_shift = {FIFO_DEPTH{place}} & ~shifted & {shifted[FIFO_DEPTH-2:0], 1'b1};
+  assign slot_hold = slot_new_hold | ({FIFO_DEPTH{merge}} & tail);
+  assign slot_shift = slot_new_shift | ({FIFO_DEPTH{merge}} & (tail >> 1));
+  assign occupied_hold = occupied | slot_new_hold;
+  assign occupied_shift = shifted | slot_new_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       occupied <= '0;
     end else if (pop) begin
-      occupied <= shifted | slot_shift;
+      occupied <= occupied_shift;
     end else begin
-      occupied <= occupied | slot_hold;
+      occupied <= occupied_hold;
     end
   end
 
   // Prepare each entry's value for both outcomes
-  logic [FIFO_DEPTH-1:0][DATA_WIDTH-1:0] data_grown;
   logic [FIFO_DEPTH-1:0]                 restart_above;
   logic [FIFO_DEPTH-1:0][DATA_WIDTH-1:0] data_above;
-  logic [FIFO_DEPTH-1:0]                 restart_hold;
-  logic [FIFO_DEPTH-1:0][DATA_WIDTH-1:0] data_hold;
   logic [FIFO_DEPTH-1:0]                 restart_shift;
   logic [FIFO_DEPTH-1:0][DATA_WIDTH-1:0] data_shift;
 
-  always_comb begin
-    for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-      logic [NIBBLE_COUNT_WIDTH-1:0] nibbles;
-      logic [TOKEN_WIDTH-1:0]        token;
-      {nibbles, token} = entry_data[slot];
-      if (merge && tail[slot]) begin
-        data_grown[slot] = {nibbles + write_nibbles, token | appended};
-      end else begin
-        data_grown[slot] = entry_data[slot];
-      end
-    end
-  end
-
   assign restart_above = {write_restart, entry_restart[FIFO_DEPTH-1:1]};
-  assign data_above = {write_data, data_grown[FIFO_DEPTH-1:1]};
+  assign data_above = {write_data, entry_data[FIFO_DEPTH-1:1]};
 
   always_comb begin
     for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-      restart_hold[slot] = slot_hold[slot] ? write_restart : entry_restart[slot];
-      data_hold[slot] = slot_hold[slot] ? write_data : data_grown[slot];
       restart_shift[slot] = slot_shift[slot] ? write_restart : restart_above[slot];
       data_shift[slot] = slot_shift[slot] ? write_data : data_above[slot];
     end
   end
 
   // Move the entries
-  // The restart flags are reset so that the head is never unknown after reset.
+  // Only slots that hold an entry afterwards load, so that empty slots don't
+  // shift stale tokens at every pop. The restart flags are reset so that the
+  // head is never unknown after reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_restart <= '0;
     end else begin
-      entry_restart <= pop ? restart_shift : restart_hold;
+      for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+        if (pop && occupied_shift[slot]) begin
+          entry_restart[slot] <= restart_shift[slot];
+        end else if (!pop && slot_hold[slot]) begin
+          entry_restart[slot] <= write_restart;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_data <= pop ? data_shift : data_hold;
+    for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+      if (pop && occupied_shift[slot]) begin
+        entry_data[slot] <= data_shift[slot];
+      end else if (!pop && slot_hold[slot]) begin
+        entry_data[slot] <= write_data;
+      end
+    end
   end
 
   assign head_valid = occupied[0];
@@ -143,6 +157,7 @@ module token_fifo
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(place && !pop && occupied[FIFO_DEPTH-1]));
+      assert (!(merge && write_nibbles < 5'd3));
       assert (!(write && (write_token >> (4 * write_nibbles)) != '0));
       assert (!(pop && !occupied[0]));
     end

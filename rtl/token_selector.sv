@@ -471,12 +471,17 @@ module token_selector
   // waiting, when the heads keep the words full, is it budgeted first, and
   // then it still waits while the first entry is a sync with a token too
   // long to share the word with it, so that entry is never held back either.
+  // While any hit is among the heads, it also waits until the last head in
+  // the order is a hit, because a hit that waits joins the stream's next hit
+  // and catches up, where a residual token often never finds the room.
   localparam int OVERFLOW_PATIENCE = 16;
   localparam int PATIENCE_WIDTH = $clog2(OVERFLOW_PATIENCE + 1);
 
   logic [STREAMS-1:0]        overflow_waiting;
   logic                      overflow_ready;
   logic                      first_long;
+  logic                      last_hit;
+  logic                      any_hit;
   logic                      overflow_beside;
   logic                      overflow_first;
   logic                      overflow_go;
@@ -489,6 +494,14 @@ module token_selector
     for (int stream = 0; stream < STREAMS; stream++) begin
       overflow_waiting[stream] = overflow_count[stream] != '0 && !overflow_take[stream];
     end
+    last_hit = 1'b0;
+    any_hit = 1'b0;
+    for (int position = 0; position < STREAMS; position++) begin
+      if (order_valid[position] && head_sum[position] <= COUNT_WIDTH'(LANES)) begin
+        last_hit = !order_restart[position] && order_nibbles[position] == NIBBLE_COUNT_WIDTH'(3);
+        any_hit = any_hit | last_hit;
+      end
+    end
     first_long = 1'b0;
     for (int position = 0; position < STREAMS; position++) begin
       if (head_sum[position] == COUNT_WIDTH'(1) && order_restart[position] && order_long[position]) begin
@@ -499,8 +512,8 @@ module token_selector
 
   assign overflow_ready = (overflow_waiting != '0) & buffer_room & ~pad_due;
   assign overflow_beside = (fits_alone & ~fits_beside) == '0;
-  assign overflow_first = overflow_ready & overflow_due & ~first_long;
-  assign overflow_go = overflow_ready & (overflow_beside | overflow_due) & ~first_long;
+  assign overflow_first = overflow_ready & overflow_due & ~first_long & (last_hit | ~any_hit);
+  assign overflow_go = overflow_ready & (overflow_beside | overflow_first) & ~first_long;
 
   always_ff @(posedge clk) begin
     if (rst || overflow_go || !overflow_ready) begin
