@@ -145,6 +145,12 @@ class CycleModel:
         # "beside" policy of the RTL counts it first only after OVERFLOW_PATIENCE cycles of waiting.
         stream = self.next_overflow()
         due = self.config.overflow == "beside" and self.overflow_wait >= OVERFLOW_PATIENCE
+        if due:
+            # While any hit is among the heads, wait until the last head in the order is one
+            heads = [fifo[0] for fifo in (self.fifos[(self.pointer + offset) % STREAMS] for offset in range(STREAMS))
+                     if fifo][:self.config.lanes]
+            hits = [not entry.restart and entry.bits == HIT_BITS for entry in heads]
+            due = not any(hits) or hits[-1]
         if stream is not None and (self.config.overflow in ("first", "always") or due):
             head = self.first_head()
             if self.config.overflow == "always" or head is None or head.bits + OVERFLOW_BITS <= WORD_BITS:
