@@ -7,6 +7,7 @@ module trace_compressor_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // Lanes of the build under test, which a netlist no longer shows
   parameter int LANES = 6;
   localparam int WATCHDOG_US = 200;
 
@@ -56,9 +57,7 @@ module trace_compressor_tb;
   logic [15:0] scan_in = 0;
   logic [15:0] scan_out;
 
-  trace_compressor #(
-    .LANES (LANES)
-  ) dut (
+  trace_compressor dut (
     .tap0_arvalid(taps[0].valid),
     .tap0_arready(taps[0].ready),
     .tap0_arid(taps[0].header.id),
