@@ -18,7 +18,7 @@ The results of those runs are in the run records (Runs).
    * - R1
      - serious
      - A 4-entry token FIFO, with the credit spent at stage 2 and returned through a register, holds each credit for six cycles, so a stream at one header a cycle keeps only four in six.
-     - Six entries, derived from the credit loop (Specification, Credits and FIFO depth), and a cycle model before the RTL.
+     - Six entries, derived from the credit loop (Specification, Credits and FIFO depth), and a cycle model before the RTL. Eight since commit ``da5721c`` (M1).
      - ``workload`` (``FIGURE headers_per_kcycle``, every drop count 0), ``single_stream``, ``model/test_model.py``
    * - R2
      - serious
@@ -88,8 +88,8 @@ The results of those runs are in the run records (Runs).
    * - M1
      - minor
      - The cycle model shows that six credits leave no slack at full rate: a head that waits one cycle beside a sync, an overflow token or a burst of residual tokens leaves a backlog that costs the stream a header at its next wait.
-     - None in the plan, since the specification's throughput holds while the tokens of a cycle fit one word. The limitation is stated (Specification, Credits and FIFO depth).
-     - ``model/test_model.py`` (periodic syncs at full rate on six streams)
+     - None in the plan. Since commit ``da5721c`` each stream has eight credits and FIFO entries, and a stream that is behind joins its tokens into the tail entry, so a wait costs no header (Specification, Credits and FIFO depth).
+     - ``six_hits`` (mixes of hit and residual streams at full rate), ``model/test_model.py``
    * - C1
      - serious
      - Found in the first placed run: the path from the register file's filter registers on ``hclk`` through the window compares into stage 2 took about 1.2 ns, over the specification's 1.0 ns bound for a crossing.
@@ -98,7 +98,7 @@ The results of those runs are in the run records (Runs).
    * - M2
      - minor
      - Found by bench cases on the frozen RTL: the first head wait of a stream at full rate already costs a header, not the next one, and the pad cycle of a flush is such a wait, so every flush and every sync request costs each stream at full rate at least one header (one per stream measured for a flush with one and two streams, and for a sync request with two), while the interface said that a stream with a free FIFO never drops.
-     - The interface and the specification now state it (Interface, Overflow and Flush; Specification, Credits and FIFO depth). The requirement holds, since it asks for the rate while the tokens of a cycle fit one word. A seventh credit and FIFO entry would remove the loss, and needs a change of the frozen RTL.
+     - Eight credits and joined entries (commit ``da5721c``, M1): a flush at full rate drops no header, and a sync request drops 7 to 14 headers over six streams (Interface, Overflow).
      - ``end_of_trace`` (every missing header counted in an overflow token)
 
 Implementation review

@@ -265,32 +265,37 @@ A restart that is still waiting when another one arrives for the same stream mer
 Overflow
 ~~~~~~~~
 
-Each stream has six token credits.
+Each stream has eight token credits.
 A traced header spends one credit when it leaves the filter, and the credit returns after its token has left the stream's FIFO.
 A header that passes the filter when no credit is free is dropped.
-At full rate a stream with a free FIFO drops no header while the tokens of each cycle fit one word: one header per cycle per stream is sustained.
-A cycle in which a stream's head must wait costs that stream one header at full rate, and the gap that the drop leaves clears the stream's backlog.
-A head waits when the tokens of the cycle do not fit one word: after a restart of a busy stream, whose next headers are residual tokens, beside a sync token, and in the pad cycle of every flush (see Flush).
+At full rate one header per cycle per stream is sustained while the tokens of each cycle fit one word.
+A head waits when the tokens of the cycle do not fit one word: after a restart of a busy stream, whose next headers are residual tokens, beside a sync or an overflow token, and in the pad cycle of every flush (see Flush).
+The stream then falls one entry behind, which two spare credits absorb, and catches up by joining its next tokens into one FIFO entry of at most 12 nibbles, which goes as one lane.
+A drop happens only when a stream falls more than two entries behind.
 The stream counts its drops, and an overflow token carries the count (saturating at 65535).
 The overflow token goes in the first cycle in which every head that fits the word still fits beside it, so it never makes a head wait.
-Only when it has waited 16 cycles, because the heads keep every word full, is it placed ahead of them; it then still waits while the first head is a sync with a token too long to share the word with it.
+Only when it has waited 16 cycles, because the heads keep every word full, is it placed ahead of them.
+It then still waits while the first head is a sync with a token too long to share the word with it, and, while any hit is among the heads, until the last head in the order is a hit.
 The count then restarts from the drops seen after it was taken.
 
-What a start, a restart and a flush cost at full rate was measured by the bench (run ``six_hits``, commit ``4a6ee27``, the default seed and seeds 1 to 5), with six streams at full rate, each with one ID on a stride of 0x100008:
+What a start, a restart and a flush cost at full rate was measured by the bench (run ``six_hits``, commit ``da5721c``, the default seed and seeds 1 to 5), with six streams at full rate, each with one ID on a stride of 0x100008:
 
-* the start of the six streams by one ``CTRL`` write drops 51 to 76 headers in all,
-* a sync request drops 51 to 76,
-* a flush drops 17 to 24,
-* the periodic restarts at a ``SYNC_INTERVAL`` of 512 drop 139 to 148 headers in 8,000 cycles, which hold 9 restarts, about 16 a restart,
+* the start of the six streams by one ``CTRL`` write drops 5 to 15 headers in all,
+* a sync request drops 7 to 14,
+* a flush drops none,
+* the periodic restarts at a ``SYNC_INTERVAL`` of 512 drop 0 or 1 header in 8,000 cycles, which hold 8 or 9 restarts,
 * and after each of them no header drops while the tokens of each cycle fit one word.
 
+The same run enables mixes of hit streams and streams of residual tokens only, with 26 to 29 nibbles of tokens a cycle (five hit streams beside one of 11 or 13 nibbles, four beside two of 8 and 9, and two beside two of 11 on four streams), and no header drops in the kilocycles from 3,000 and from 7,000 cycles after their enable.
+At exactly 32 nibbles a cycle (five hit streams beside one of 17 nibbles) no room is left to catch up, and 41 or 42 headers drop in every kilocycle.
 A stream alone at full rate drops no header at a periodic restart (run ``single_stream``).
 Dropped headers never reach the stream's contexts, so a decoder stays in step across a drop.
 
 Words
 ~~~~~
 
-Each cycle the block packs up to ``LANES`` tokens (6 in this build) of at most 128 bits together, and emits at most one 128-bit word.
+Each cycle the block packs up to ``LANES`` FIFO entries (6 in this build) of at most 128 bits together, and emits at most one 128-bit word.
+An entry holds one token, or tokens of one stream joined up to 12 nibbles (see Overflow).
 A word leaves once 128 bits are held.
 Bits that do not yet fill a word wait for the next tokens.
 A partly full word leaves early only when a flush or a full stop pads it out with pad nibbles (see below).
@@ -317,7 +322,7 @@ A flush starts on the rising edge at which ``atb_afvalid`` is sampled high.
 Every header captured at least two cycles before that edge is in a word whose transfer completes at an earlier edge than the one after which ``atb_afready`` is 1.
 Headers captured in the last two cycles before the edge may appear before or after the flush; that order is free.
 If the last such word is only partly full, it is padded out and sent.
-No token is chosen in the pad cycle, so a stream at full rate drops headers captured after the edge, which are counted and reported in an overflow token (see Overflow for what a flush costs).
+No token is chosen in the pad cycle, so a stream at full rate falls one entry behind and catches up by joining tokens (see Overflow for what a flush costs).
 ``atb_afready`` is then 1 for exactly one cycle, and the block waits for ``atb_afvalid`` to fall before it can start another flush.
 A flush during back-pressure waits for the ATB to take every word up to and including the last flushed word.
 A sync request during a flush is served as usual, and its sync tokens may appear before or after ``atb_afready``.

@@ -60,7 +60,7 @@ The selector, packer, trace buffer and ATB stage are shared.
      - Sign-compression length of the delta, choice of the changed attribute fields.
    * - 5
      - ``token_encoder``
-     - Token assembly and write into ``token_fifo`` (6 entries).
+     - Token assembly and write into ``token_fifo`` (8 entries), or into its tail entry (Credits and FIFO depth).
    * - 6
      - ``token_selector``
      - Round-robin choice of up to ``LANES`` FIFO heads, the sync and overflow tokens, nibble offsets.
@@ -123,13 +123,22 @@ Stage 2 traces a header only when the stream holds a free credit.
 A credit is spent at the edge that loads the stage 2 register (``E``).
 The token is written into the FIFO at ``E + 3`` and popped by the selector at ``E + 4`` at the earliest.
 The pop returns through a register at ``E + 5``, and stage 2 can spend the credit again at ``E + 6``.
-A credit is therefore held for six cycles, and six credits, each backed by one FIFO entry, let one stream take a header every cycle.
+A credit is therefore held for six cycles, and six credits, each backed by one FIFO entry, would let one stream take a header every cycle with no slack.
 With four entries a stream keeps four headers in six cycles, which is 4,000 headers per thousand cycles for six streams (cycle model).
-Six credits leave no slack at full rate.
-The selector pops at most one head of a stream a cycle, so a head that waits one cycle returns its credit one cycle late, and the header captured six cycles after the late head's own capture finds no credit and is dropped.
-The first wait of a stream at full rate therefore costs one header, and the gap that it leaves clears the backlog.
-A head waits when the batch can't hold it: when the tokens of a cycle do not fit one word (after a restart of a busy stream, whose next headers are residual tokens, or beside a sync token), and in the pad cycle of a flush, in which no token is chosen.
-The overflow token that reports the drop must not make another head wait, or the drop it causes calls for the next overflow token (Selection and packing).
+
+The selector takes at most one entry of a stream a cycle.
+A head waits when the batch can't hold it: when the tokens of a cycle do not fit one word (after a restart of a busy stream, whose next headers are residual tokens, or beside a sync or an overflow token), and in the pad cycle of a flush, in which no token is chosen.
+A head that waits one cycle at full rate returns its credit one cycle late and leaves its stream one entry behind, and that backlog stays until the stream catches up.
+Each stream therefore has eight credits and eight FIFO entries, two more than the loop needs, so that a wait costs no header.
+
+A stream catches up by joining tokens.
+A token written while two of its stream's entries are still unchosen joins the tail entry, if the two together take at most 12 nibbles and neither carries a restart.
+The tail is never the head that the selector may choose in that cycle, since the pop lags the choice by one cycle.
+The joined entry is one lane of the batch and goes as a whole, so the next choice takes both tokens, and the joined token's credit returns one cycle after the join.
+No token joins an entry while a flush drains, because the flush counts the entries that it waits for.
+A stream of hits catches up in a cycle that leaves three nibbles of room.
+A residual token longer than 9 nibbles joins nothing, and a backlog of such tokens only moves from one stream to another when the other streams leave less room than the token needs, so it stays within the two spare credits.
+The overflow token must not put a residual head behind (Selection and packing).
 What a start, a restart and a flush cost at full rate is given, with the run that measured it, in the interface description (Interface, Overflow).
 
 A restart is carried as a flag on the stream's next traced header.
@@ -143,6 +152,7 @@ It takes up to ``LANES`` heads, one per stream, while the batch stays within 128
 The batch may also hold one overflow token and one sync token, for a head that carries a restart.
 The overflow token goes in a cycle in which every head that fits the word also fits beside it, so the budget that decides the fit leaves it out.
 Only after 16 cycles of waiting is it counted first, so that it can't starve while the heads keep every word full, and it then still waits while the first head is a sync too long to share the word with it.
+While any hit is among the heads, it also waits until the last head in the order is a hit, so the head that it pushes out is one that catches up by joining (Credits and FIFO depth).
 The sync token goes first in the batch and starts a new word, and the nibbles left in the word before it are padding.
 The packer keeps a residue of 0 to 128 bits (a 6-bit nibble count), places the batch after it in a 256-bit window, and emits the low word once 128 bits are held.
 Since a batch adds at most 128 bits and a word of 128 bits leaves in every cycle that holds one, the residue never exceeds 128 bits.
@@ -367,9 +377,9 @@ The other runs cover the cases in the design review table (Design review).
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen at commit ``90efeb1``.
+The RTL in ``rtl/`` is frozen at commit ``da5721c``.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit message must give that reason.
 
 The first freeze, at ``c5aa8fd``, held releases 1.0 and 1.1.
-It was lifted once, for the SRAM clock gates and the input hold of the SRAM wrapper (Clock gating and scan), because the sign-off power report of release 1.1 gave 61.7 of its 92.3 mW to the macros' clock pins.
-No other RTL changed.
+It was lifted for the SRAM clock gates and the input hold of the SRAM wrapper (Clock gating and scan), because the sign-off power report of release 1.1 gave 61.7 of its 92.3 mW to the macros' clock pins.
+It was lifted again for failing bench runs: the register file's held write (``f30bc0d``, run ``hreset``), and the overflow token's place and the catch-up of a stream that falls behind at full rate (``f980125``, ``4d8c642`` and ``da5721c``, run ``six_hits``; Credits and FIFO depth).
