@@ -11,6 +11,7 @@ module token_fifo
   input  logic                          pop,
   input  logic                          merge_allow,
   output logic                          merge,
+  output logic [NIBBLE_COUNT_WIDTH-1:0] write_length,
   output logic                          head_valid,
   output logic                          head_restart,
   output logic [TOKEN_WIDTH-1:0]        head_token,
@@ -74,6 +75,8 @@ module token_fifo
       write_data = {write_nibbles, write_token};
     end
   end
+
+  assign write_length = write_data[TOKEN_WIDTH +: NIBBLE_COUNT_WIDTH];
 
   // Find the write slot with and without a pop
   // The pop arrives late from the selector, so both outcomes are prepared and

@@ -174,6 +174,7 @@ module token_selector
   // Route the FIFO writes to their positions
   // Each position keeps its own one-hot stream register, a rotated copy of
   // the turn, so that the late write inputs meet a select of small fanout.
+  // A merge writes the joined length into the tail's slot, as the FIFO does.
   logic [STREAMS-1:0][STREAMS-1:0] position_stream;
 
   always_ff @(posedge clk) begin
@@ -241,14 +242,11 @@ module token_selector
       restart_row = copy_restart[position];
       nibbles_row = copy_nibbles[position];
       tail_row = valid_row & ~(valid_row >> 1);
-      for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-        if (merge_order[position] && tail_row[slot]) begin
-          nibbles_row[slot] = nibbles_row[slot] + write_nibbles_order[position];
-        end
-      end
       shifted = valid_row >> 1;
-      slot_hold = {FIFO_DEPTH{write_order[position]}} & ~valid_row & {valid_row[FIFO_DEPTH-2:0], 1'b1};
-      slot_shift = {FIFO_DEPTH{write_order[position]}} & ~shifted & {shifted[FIFO_DEPTH-2:0], 1'b1};
+      slot_hold = {FIFO_DEPTH{write_order[position]}} & ~valid_row & {valid_row[FIFO_DEPTH-2:0], 1'b1}
+                | {FIFO_DEPTH{merge_order[position]}} & tail_row;
+      slot_shift = {FIFO_DEPTH{write_order[position]}} & ~shifted & {shifted[FIFO_DEPTH-2:0], 1'b1}
+                 | {FIFO_DEPTH{merge_order[position]}} & (tail_row >> 1);
       for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
         logic                          restart_above;
         logic [NIBBLE_COUNT_WIDTH-1:0] nibbles_above;

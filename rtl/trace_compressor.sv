@@ -286,6 +286,7 @@ module trace_compressor
   logic [STREAMS-1:0]                         entry_taken;
   logic [STREAMS-1:0]                         fifo_pop;
   logic [STREAMS-1:0]                         fifo_merge;
+  logic [STREAMS-1:0][NIBBLE_COUNT_WIDTH-1:0] fifo_length;
   logic                                       merge_allow;
   logic [STREAMS-1:0]                         overflow_take;
   logic [STREAMS-1:0]                         restart_request;
@@ -417,6 +418,7 @@ module trace_compressor
       .pop            (fifo_pop[stream]),
       .merge_allow    (merge_allow),
       .merge          (fifo_merge[stream]),
+      .write_length   (fifo_length[stream]),
       .head_valid     (head_valid[stream]),
       .head_restart   (head_restart[stream]),
       .head_token     (head_token[stream]),
@@ -442,7 +444,7 @@ module trace_compressor
     .rst              (rst),
     .fifo_write       (fifo_write),
     .fifo_restart     (fifo_restart),
-    .fifo_nibbles     (fifo_nibbles),
+    .fifo_nibbles     (fifo_length),
     .fifo_merge       (fifo_merge),
     .overflow_count   (overflow_count),
     .entry_taken      (entry_taken),
