@@ -42,6 +42,7 @@ module token_fifo
   logic [FIFO_DEPTH-1:0]         tail;
   logic                          tail_restart;
   logic [NIBBLE_COUNT_WIDTH-1:0] tail_nibbles;
+  logic [NIBBLE_COUNT_WIDTH-1:0] tail_room;
   logic [TAIL_BITS-1:0]          tail_token;
   logic                          behind;
   logic                          room;
@@ -51,18 +52,31 @@ module token_fifo
   assign tail = occupied & ~(occupied >> 1);
 
   always_comb begin
-    tail_restart = 1'b0;
-    tail_nibbles = '0;
     tail_token = '0;
     for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-      tail_restart = tail_restart | (tail[slot] & entry_restart[slot]);
-      tail_nibbles = tail_nibbles | ({NIBBLE_COUNT_WIDTH{tail[slot]}} & entry_data[slot][TOKEN_WIDTH +: NIBBLE_COUNT_WIDTH]);
       tail_token = tail_token | ({TAIL_BITS{tail[slot]}} & entry_data[slot][TAIL_BITS-1:0]);
     end
   end
 
+  // Keep the tail entry's length, room and restart flag in registers
+  // The join decision feeds the selector's copy, so it starts from flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_restart <= 1'b0;
+      tail_nibbles <= '0;
+      tail_room <= '0;
+    end else if (place) begin
+      tail_restart <= write_restart;
+      tail_nibbles <= write_nibbles;
+      tail_room <= write_nibbles < NIBBLE_COUNT_WIDTH'(MERGE_NIBBLES) ? NIBBLE_COUNT_WIDTH'(MERGE_NIBBLES) - write_nibbles : '0;
+    end else if (merge) begin
+      tail_nibbles <= tail_nibbles + write_nibbles;
+      tail_room <= tail_room - write_nibbles;
+    end
+  end
+
   assign behind = pop ? occupied[2] : occupied[1];
-  assign room = 6'(tail_nibbles) + 6'(write_nibbles) <= 6'(MERGE_NIBBLES);
+  assign room = write_nibbles <= tail_room;
   assign merge = write & ~write_restart & merge_allow & behind & ~tail_restart & room;
   assign place = write & ~merge;
 
@@ -161,6 +175,12 @@ module token_fifo
     if (!rst) begin
       assert (!(place && !pop && occupied[FIFO_DEPTH-1]));
       assert (!(merge && write_nibbles < 5'd3));
+      for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+        if (tail[slot]) begin
+          assert (tail_nibbles == entry_data[slot][TOKEN_WIDTH +: NIBBLE_COUNT_WIDTH]);
+          assert (tail_restart == entry_restart[slot]);
+        end
+      end
       assert (!(write && (write_token >> (4 * write_nibbles)) != '0));
       assert (!(pop && !occupied[0]));
     end

@@ -728,8 +728,19 @@ module token_selector
 
   // Hold tokens apart while a flush drains
   // The flush counts the entries that it waits for, so no token may join an
-  // entry between the flush point and the pad.
-  assign merge_allow = flush_state != FLUSH_DRAIN;
+  // entry between the flush point and the pad. The flag is a copy of the
+  // state in a register of its own, because it travels to every FIFO.
+  logic flush_draining;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_draining <= 1'b0;
+    end else begin
+      flush_draining <= flush_state_next == FLUSH_DRAIN;
+    end
+  end
+
+  assign merge_allow = ~flush_draining;
 
   // Pad out the last word when tracing stops
   logic quiet;
@@ -811,6 +822,7 @@ module token_selector
         assert (in_flight[position] <= ENTRY_WIDTH'(CREDITS));
         assert (!(write_order[position] && !take[position] && valid_row[FIFO_DEPTH-1]));
         assert (!(merge_order[position] && !valid_row[1]));
+        assert (flush_draining == (flush_state == FLUSH_DRAIN));
         if (position > 0) begin
           assert (!(fits[position] && !fits[position - 1]));
         end
