@@ -460,6 +460,7 @@ class bench_runs;
     longint unsigned early_before;
     full_rate_from_enable();
     full_rate_mixes();
+    two_id_mixes();
     early_before = sb.early_words;
     start_trace(0);
     sb.expect_no_drops = 1;
@@ -1788,6 +1789,83 @@ class bench_runs;
       return 3;
     source[s].second_stride[int'(id)] = delta << 1;
     return 7 + delta_nibbles(delta);
+  endfunction
+
+  // Streams at full rate that alternate two IDs: one walks a stride of 0x40 and hits, the other hops by deltas
+  // of one or two nibbles and gives residual tokens of 8 or 9 nibbles. Hit streams fill up to six lanes, so the
+  // tokens of a cycle fit one word. The waits after the enable and after a sync request leave the two-ID streams
+  // behind, and they catch up by joining a hit and a residual token into one entry, in either order. Each mix
+  // puts the two-ID streams on another pair of streams; no header may drop in a kilocycle long after either event.
+  task two_id_mixes();
+    int lengths[3][STREAMS] = '{'{0, 0, 0, 0, 8, 8, 0, 0}, '{0, 0, 9, 8, 0, 0, 0, 0}, '{8, 9, 0, 0, 0, 0, 0, 0}};
+    int used = lanes < 6 ? lanes : 6;
+    for (int mix = 0; mix < 3; mix++) begin
+      longint unsigned enable_at;
+      longint unsigned request_at;
+      longint unsigned dropped;
+      int lost;
+      string pairs = "";
+
+      start_trace(0);
+      for (int s = 0; s < STREAMS; s++) begin
+        source[s].mode = stream_source::IDLE;
+        if (s < used)
+          two_id_source(s, lengths[mix][s]);
+        if (s < used && lengths[mix][s] > 0)
+          pairs = {pairs, $sformatf(" %0d (%0d nibbles)", s, lengths[mix][s])};
+      end
+      note($sformatf("%0d streams at full rate, with a hit ID and a residual ID in turn on streams%s", used, pairs));
+
+      clk_wait(random_range(1, 8));
+      reg_write(REG_CTRL, 32'((1 << used) - 1));
+      enable_at = cycle;
+      dropped = dropped_total();
+      clk_wait(900);
+      note($sformatf("start of the two-ID mix: %0d headers dropped", dropped_total() - dropped));
+      full_rate_loss(enable_at + 1000, enable_at + 2000, lost, used);
+      note($sformatf("two-ID mix: %0d of %0d headers traced from cycle 1000 to 2000 after the enable", 1000 * used - lost,
+                     1000 * used));
+      if (lost != 0)
+        fail($sformatf("%0d headers dropped in 1000 cycles of the two-ID mix, 1000 cycles after the enable", lost));
+
+      // Restart every stream in mid-traffic
+      request_at = cycle + 2;
+      dropped = dropped_total();
+      sink.request_sync(request_at);
+      clk_wait(900);
+      note($sformatf("sync request in the two-ID mix: %0d headers dropped", dropped_total() - dropped));
+      full_rate_loss(request_at + 1000, request_at + 2000, lost, used);
+      if (lost != 0)
+        fail($sformatf("%0d headers dropped in 1000 cycles of the two-ID mix, 1000 cycles after a sync request", lost));
+      stop_streams();
+    end
+    finish_trace();
+  endtask
+
+  // Set stream s at full rate on one ID with a stride of 0x40, or, for a residual length of 8 or 9 nibbles, on that
+  // ID and a second one in turn, whose address steps by two deltas of length - 7 nibbles. The second ID flips bit
+  // 10, which an entry that joins a hit and then its residual token carries in its tenth nibble, and has a context
+  // of its own.
+  function void two_id_source(int s, int length);
+    logic [11:0] id = 12'((s << 9) | 3);
+    logic [39:0] base = {4'(8 + s), 36'(random32()) << 4};
+    logic [23:0] attributes = {4'(s), 3'(s + 1), 4'(s + 2), 2'b01, 3'd3, 8'd0};
+    source[s].ids.delete();
+    source[s].next_address.delete();
+    source[s].stride.delete();
+    source[s].second_stride.delete();
+    source[s].attributes.delete();
+    source[s].add_id(id, base, 40'h40, attributes);
+    if (length > 7) begin
+      logic [11:0] other = id ^ 12'h406;
+      logic [39:0] delta = 40'h4 << (4 * (length - 8));
+      source[s].add_id(other, base + 40'h100_0000, delta, attributes);
+      source[s].second_stride[int'(other)] = delta >> 1;
+    end
+    source[s].rotate = 0;
+    source[s].rate_percent = 100;
+    source[s].stall_percent = 0;
+    source[s].mode = stream_source::PREDICTABLE;
   endfunction
 
   task run(string name);
