@@ -1657,8 +1657,57 @@ class bench_runs;
       source[4].mode = stream_source::IDLE;
       clk_wait(8);
     end
+    flushes_beside_residual_streams();
     note($sformatf("%0d flushes in all, %0d padded words", sink.flushes_done, sb.padded_words));
     finish_trace();
+  endtask
+
+  // Stream 1 sends hits and streams 2 and 6 send 12-nibble residual tokens, all at full rate (27 nibbles a cycle).
+  // The residual streams never catch up after the pad cycle of a flush, so once two entries behind each drops a
+  // header at every flush. Their overflow tokens then wait for the hit to be the last head and push it out, and
+  // it catches up by joining, so a flush costs each stream one header at most. The flush edge is stepped over
+  // eight cycles, so the tokens fall due at every phase of the order.
+  task flushes_beside_residual_streams();
+    int lengths[STREAMS] = '{0, 3, 12, 0, 0, 0, 12, 0};
+    logic [7:0] enables = '0;
+    longint unsigned dropped;
+
+    note("flushes with stream 1 at full rate on hits beside streams 2 and 6 on 12-nibble residual tokens");
+    stop_streams();
+    start_trace(0);
+    for (int s = 0; s < STREAMS; s++) begin
+      source[s].mode = stream_source::IDLE;
+      if (lengths[s] > 0) begin
+        void'(full_rate_source(s, lengths[s]));
+        enables[s] = 1;
+      end
+    end
+    reg_write(REG_CTRL, 32'(enables));
+    clk_wait(2000);
+    dropped = dropped_total();
+    clk_wait(500);
+    if (dropped_total() != dropped)
+      fail($sformatf("%0d headers dropped in 500 cycles at 27 nibbles a cycle, 2000 cycles after the enable",
+                     dropped_total() - dropped));
+
+    for (int phase = 0; phase < 8; phase++) begin
+      longint unsigned before_flush[STREAMS];
+      string costs = "";
+      for (int s = 0; s < STREAMS; s++)
+        before_flush[s] = sb.overflow_total[s];
+      void'(flush_on_phase(phase));
+      clk_wait(300);
+      for (int s = 0; s < STREAMS; s++) begin
+        longint unsigned cost = sb.overflow_total[s] - before_flush[s];
+        if (enables[s])
+          costs = {costs, $sformatf(" %0d", cost)};
+        if (cost > 1)
+          fail($sformatf("flush at remainder %0d cost stream %0d %0d headers; a pad cycle puts a stream one entry further behind at most",
+                         phase, s, cost));
+      end
+      note($sformatf("flush at remainder %0d: headers dropped on streams 1, 2 and 6:%s", phase, costs));
+    end
+    stop_streams();
   endtask
 
   // 12. Packer corners
