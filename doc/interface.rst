@@ -268,7 +268,7 @@ Overflow
 Each stream has eight token credits.
 A traced header spends one credit when it leaves the filter, and the credit returns after its token has left the stream's FIFO.
 A header that passes the filter when no credit is free is dropped.
-At full rate one header per cycle per stream is sustained while the tokens of each cycle fit one word.
+At full rate one header per cycle per stream is sustained while the tokens of each cycle fit one word, with the exception given at the end of this section.
 A head waits when the tokens of the cycle do not fit one word: after a restart of a busy stream, whose next headers are residual tokens, beside a sync or an overflow token, and in the pad cycle of every flush (see Flush).
 The stream then falls one entry behind, which two spare credits absorb, and catches up by joining its next tokens into one FIFO entry of at most 12 nibbles, which goes as one lane.
 A drop happens only when a stream falls more than two entries behind.
@@ -288,6 +288,10 @@ What a start, a restart and a flush cost at full rate was measured by the bench 
 
 The same run enables mixes of hit streams and streams of residual tokens only, with 26 to 29 nibbles of tokens a cycle (five hit streams beside one of 11 or 13 nibbles, four beside two of 8 and 9, and two beside two of 11 on four streams), and no header drops in the kilocycles from 3,000 and from 7,000 cycles after their enable.
 At exactly 32 nibbles a cycle (five hit streams beside one of 17 nibbles) no room is left to catch up, and 41 or 42 headers drop in every kilocycle.
+
+A residual token longer than 9 nibbles joins no other token, so a stream of such tokens that falls behind catches up only in a cycle whose other tokens leave room for it beside its own next token.
+When the other streams fill every word too far for that, a drop starts a loop of waits, drops and overflow tokens that lasts as long as the traffic.
+For example, with hits on stream 7 and residual tokens of 12 and 13 nibbles on streams 5 and 6 (28 nibbles a cycle), 775 to 875 of the 3,000 headers of a kilocycle drop from 7,000 cycles after the enable (a variant of run ``six_hits`` with these streams, commit ``fdb3db2``, the default seed and seeds 1 and 2), while the same lengths on streams 0, 1 and 2 drop none.
 A stream alone at full rate drops no header at a periodic restart (run ``single_stream``).
 Dropped headers never reach the stream's contexts, so a decoder stays in step across a drop.
 

@@ -137,7 +137,9 @@ The tail is never the head that the selector may choose in that cycle, since the
 The joined entry is one lane of the batch and goes as a whole, so the next choice takes both tokens, and the joined token's credit returns one cycle after the join.
 No token joins an entry while a flush drains, because the flush counts the entries that it waits for.
 A stream of hits catches up in a cycle that leaves three nibbles of room.
-A residual token longer than 9 nibbles joins nothing, and a backlog of such tokens only moves from one stream to another when the other streams leave less room than the token needs, so it stays within the two spare credits.
+A residual token longer than 9 nibbles joins nothing, and a backlog of such tokens only moves from one stream to another when the other streams leave less room than the token needs.
+It must then stay within the two spare credits, and it does not in every mix (Interface, Overflow), because a batch never holds more than one word.
+A batch that may also fill the residue's free room, up to two words less the residue, would let such a backlog drain, but the selector would have to follow the residue, and the packer to place batches of more than one word.
 The overflow token must not put a residual head behind (Selection and packing).
 What a start, a restart and a flush cost at full rate is given, with the run that measured it, in the interface description (Interface, Overflow).
 
@@ -377,9 +379,9 @@ The other runs cover the cases in the design review table (Design review).
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen at commit ``89179ea``.
+The RTL in ``rtl/`` is frozen at commit ``fdb3db2``.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit message must give that reason.
 
 The first freeze, at ``c5aa8fd``, held releases 1.0 and 1.1.
 It was lifted for the SRAM clock gates and the input hold of the SRAM wrapper (Clock gating and scan), because the sign-off power report of release 1.1 gave 61.7 of its 92.3 mW to the macros' clock pins.
-It was lifted again for failing bench runs: the register file's held write (``f30bc0d``, run ``hreset``), and the overflow token's place and the catch-up of a stream that falls behind at full rate (``f980125``, ``4d8c642``, ``da5721c`` and ``89179ea``, run ``six_hits``; Credits and FIFO depth).
+It was lifted again for failing bench runs: the register file's held write (``f30bc0d``, run ``hreset``), and the overflow token's place and the catch-up of a stream that falls behind at full rate (``f980125``, ``4d8c642``, ``da5721c``, ``89179ea`` and ``fdb3db2``, run ``six_hits``; Credits and FIFO depth).
