@@ -88,7 +88,10 @@ foreach port [get_ports {scan_out[*]}] {
 }
 if {[info exists scan_paths_timed] && $scan_paths_timed} {
   # scan_en switches between shift and capture with the clocks stopped, so its fanout is bounded, not hold-checked.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
+  # The bound only keeps the buffer tree to some 16,000 SE pins in reach. Its input delay is the 405 ps
+  # latency of the reference pin, and at 1000 ps the tree's last SE pins stood within the 40 ps repair
+  # margin, so the repair after the clock tree spent 1000 s on them in run r20.
+  set_max_delay 1500 -ignore_clock_latency -from [get_ports scan_en]
   # No hold check on scan_en.
   set_false_path -hold -from [get_ports scan_en]
 } else {
