@@ -12,19 +12,19 @@ Its one `make signoff` from a clean checkout, run r16 ([record](runs/r16_signoff
 Release 1.0 is commit `4892762`, run r10 ([record](runs/r09_release.rst)), rebuilt to its final database as run r17 ([record](runs/r17_release10_rebuild.rst)).
 Both stay buildable from their commits, and the [release history](doc/releases.rst) keeps each release's figures.
 
-Main holds work toward release 1.2, which is not signed off, and the table below is release 1.1's.
-Release 1.2 gates each SRAM pair's clocks by its port enables and holds the idle ports' inputs (RTL frozen again at `90efeb1`), places 1,044 spare cells for metal-only fixes, and spaces the nets above the clock gates.
-Run r18 ([record](runs/r18_release12_candidate.rst)) built its 850 MHz database stage by stage from the RTL of `90efeb1` and the flow of `262bbee`: sign-off power 75.15 mW on the sign-off workload (release 1.1: 92.31 mW) and 39.39 mW in the idle window (`signoff/trace_compressor_idle.toml`), 2.32 mW of it in the macros, both estimates.
+Main holds release 1.2, which is not signed off, and the table below is release 1.1's.
+Release 1.2 (RTL frozen at `fdb3db2`) differs from release 1.1 in these points:
+
+* Each SRAM pair's read and write clocks are gated by its port enables, and the idle ports' inputs are held (Specification, Clock gating and scan).
+* Each stream has eight token credits and FIFO entries, and a stream that falls behind at full rate catches up by joining its next tokens into one FIFO entry; the overflow token waits for room beside the heads (Specification, Credits and FIFO depth; Interface, Overflow).
+* A register write acts one `hclk` cycle after its data phase, and only if the register file is still out of reset (Interface, AHB-Lite slave).
+* 1,044 spare cells are placed for metal-only fixes, and the nets above the clock gates are spaced.
+* The `shift` constraints hold `scan_en`'s 1 on the scan flops' SE pins, so every scan path, the scan ports of every chain among them, is timed (own check `make shift-clocks`).
+
+Run r18 ([record](runs/r18_release12_candidate.rst)) built an 850 MHz database from the RTL of `90efeb1`, before the eight credits, the joined entries and the held register write: sign-off power 75.15 mW on the sign-off workload (release 1.1: 92.31 mW) and 39.39 mW in the idle window (`signoff/trace_compressor_idle.toml`), 2.32 mW of it in the macros, both estimates.
 Its sign-off passed 28 checks and failed only `record`, whose figures are release 1.1's, and its own final checks failed the clock tree (64.6 ps of `clk` register skew at SS, 94.5 ps at a tree pin).
 Both misses stand in `signoff/pending` with their figures.
-
-Release 1.2 also takes three repairs that came after run r18, so that the block is laid out once more (RTL frozen again at `f30bc0d`):
-
-* At full rate an overflow token no longer makes a head wait: it goes only beside every head that fits, and first only after 16 cycles of waiting (`f980125`). Before, six streams on a stride of 0x100008 lost about half their headers for good after a wait; now a run of the bench (`six_hits`) traces 6,000 of 6,000 headers a kilocycle from 3,000 cycles after their enable, and Interface, Overflow gives what a start, a sync request, a flush and the periodic restarts cost.
-* A register write acts one `hclk` cycle after its data phase and only if the register file is still out of reset, so a write that completes at the second edge of `hresetn` no longer takes a bus in reset's data (`f30bc0d`; bench run `hreset`).
-* The `shift` constraints hold `scan_en`'s 1 on the scan flops' SE pins, not on the port, so the stream gates pass the shift clock and every scan path, the scan ports of every chain among them, is timed (`bd8ded0`; own check `make shift-clocks`). The `shift` hold figures of release 1.1 in the table below time only the registers outside the stream gates, about one `clk` register in seven (1,973 of 13,989 on run r20's tree).
-
-Each bench run fails on the RTL of `f2f90ac` and passes on the repaired RTL, and `make shift-clocks` fails on the earlier constraint, kept as its bad case.
+The `shift` hold figures of release 1.1 in the table below time only the registers outside the stream gates, about one `clk` register in seven.
 
 ## Targets and results
 
