@@ -91,7 +91,14 @@ Met on run r18's 850 MHz database (RTL `90efeb1`, flow `262bbee`), toward releas
 * Sign-off `slack` in both modes at SS and FF with the SRAM gates' enables and the input hold; `equiv` and `rtl` prove all 2,628 macro inputs.
 * 1,044 spare cells in 116 groups (1.0% of 104,951 cells), every cell within 14.8 um of a complete group; the scan checks count the spares apart.
 
-Open for release 1.2 (run r18, flow `262bbee`; the two fixes since are in `3eda04a`):
+Open for release 1.2:
+
+* Neither database of the present RTL (`fdb3db2`) is built, so nothing in the table below is known of it. Run r21 ([record](runs/r21_full_rate_repair.rst)) built it stage by stage through global route (variant `r21b`): setup +24.2 ps and hold +2.3 ps at SS, hold -18.7 ps at FF before the post-route repair, no overflow, and 3 tree pins over 60 ps, up to 121.4 ps at a buffer of the global route's slew repair. The release run, its 880 MHz round, the sign-off of both databases, the `shift` figures on the SE-pin constraints and the power with eight FIFO entries are still to come.
+* The eight FIFO entries and the join take 34,418 cells and 5,036 um2 after placement against 19,116 cells and 3,159 um2 with six entries (runs r21 and r20), and synthesis gives 116,507 cells against 99,843.
+* A stream of residual tokens longer than 9 nibbles that falls behind at full rate can't catch up where the other streams fill every word, since a batch never holds more than one word, and a drop there starts a loop that lasts as long as the traffic: with hits on stream 7 beside 12- and 13-nibble residual streams 5 and 6 (28 nibbles a cycle), 775 to 875 of 3,000 headers drop in a kilocycle (Interface, Overflow).
+* On run r20's routed database the post-route clock trim delayed 760 leaf buffers and took setup at SS from +35.2 to +3.5 ps on the repair's estimate.
+
+Open from run r18 (flow `262bbee`; the two fixes since are in `3eda04a`):
 
 * The `clk` register skew is 64.6 ps at SS against 50 ps on run r18. The stream branch means lie 36.2 ps apart on its final database although the tree stage balances them to 11.8 ps, and streams 2 and 6 spread 45.1 and 42.4 ps inside. The post-route repair now trims the tree on the extracted wires (`flow/clock_trim.tcl`, `9ce186a`); on run r18's routed database it gave 49.4 ps in its first version and 49.2 ps in the present one ([run r19](runs/r19_clock_trim.rst)), but the present version cost setup: +4.7 ps at SS, since the hold repair after it put a 130 ps delay cell on the `atb_ready` path. No run from a clean checkout has used the trim.
 * The global route's slew repair shared the trace buffer's read pin buffer behind its gate (94.5 ps at SS). The flow no longer does so, which a global route from run r18's tree showed, but no route has followed.
