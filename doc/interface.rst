@@ -306,6 +306,7 @@ A partly full word leaves early only when a flush or a full stop pads it out wit
 Every word is whole, so ``atb_bytes`` is always 15.
 
 At full rate, with the ATB always ready and the buffer empty, a token reaches ``atb_data`` at most 12 cycles after its header was captured.
+This holds while no stream is behind; a stream that has fallen one or two entries behind (see Overflow) delivers its tokens up to two cycles later until it catches up, and a stream of long residual tokens may stay behind.
 At lower rates a token waits in the packer until later tokens fill its word, or until a flush or a full stop pads the word out.
 The count runs from the rising edge that samples the tap handshake to the rising edge at which the ATB transfer that holds the token's last nibble completes.
 
