@@ -65,7 +65,7 @@ The clock tree trim of the post-route repair delayed 760 leaf buffers and four S
     worst slack min 10.0
 
 That cost is open (README, Open).
-The session ended before the post-route report, so run r20 has no final database.
+Run r20 stopped before the post-route report, so it has no final database.
 
 Run r21: RTL of ``89179ea`` and ``fdb3db2``
 -------------------------------------------
@@ -111,6 +111,11 @@ Variant ``r21b`` was built from the RTL of ``fdb3db2`` with the ``scan_en`` boun
      - +24.2 ps
      - +2.3 ps (FF: -18.7 ps, before the post-route repair)
      - 0 overflow, 1,145,942 um of wire (run r20: 985,072 um); ``clk`` skew 146.0 ps; 3 tree pins over 60 ps, up to 121.4 ps at ``clock_share_1_11/A``
+   * - detailed route
+     - stopped in its third pass, after 1 h 30 min
+     -
+     -
+     - 39,043 violations after the first pass (37.8 min) and 5,636 after the second (51.6 min), against run r20's 32,821 and 4,296; peak 41.9 GB
 
 The global route's slew repair moved loads of 22 tree nets to shared buffers (run r20: 9), and one of them, ``clock_share_1_11``, which took 8 of the 16 loads of ``clknet_4_0_0_clk_regs`` at 52.8 ps, sees 121.4 ps at its own input at SS (83.0 ps at TT, 63.7 ps at FF).
 The tree stage read no pin over 60 ps at TT and FF and one at SS (67.1 ps); why the shared buffer's input is this slow was not read.

@@ -202,7 +202,7 @@ A record of each run that decided something is beside this table.
      - not read
    * - r20
      - ``f30bc0d`` (overflow token beside the heads, held register write), main stage by stage at ``b2264ec``
-     - post-route repair and its route; no final database, session ended (record ``r21_full_rate_repair.rst``)
+     - post-route repair and its route; no final database (record ``r21_full_rate_repair.rst``)
      - +19.8 (global route, SS); +3.5 after the post-route clock trim (repair estimate)
      - 0
      - +17.3 SS (global route); +10.0 SS after the post-route repair
@@ -212,7 +212,7 @@ A record of each run that decided something is beside this table.
      - 18,190 (synthesis)
    * - r21
      - ``89179ea`` (variant ``base``), then ``fdb3db2`` (variant ``r21b``): eight credits and FIFO entries, joined entries
-     - ``base``: clock tree stage stopped at -54.7 ps in its repair; ``r21b``: global route
+     - ``base``: clock tree stage stopped at -54.7 ps in its repair; ``r21b``: detailed route, stopped in its third pass (5,636 violations after the second)
      - ``base``: -32.9 (placement); ``r21b``: +24.2 (global route, SS)
      - ``base``: -0.1 (placement); ``r21b``: 0
      - ``r21b``: +2.3 SS, -18.7 FF (global route)
