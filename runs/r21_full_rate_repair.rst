@@ -83,6 +83,10 @@ The clock tree stage of variant ``base`` was stopped during its repair, which st
 
 Variant ``r21b`` was built from the RTL of ``fdb3db2`` with the ``scan_en`` bound of ``b6f4bed``:
 
+.. image:: r21b_placed.png
+   :alt: Variant r21b's placed database, registers coloured by unit (FIFOs purple, predictors red, selector orange), drawn by flow/layout_image.py in its placement report
+
+
 .. list-table::
    :header-rows: 1
 

@@ -94,10 +94,10 @@ Met on run r18's 850 MHz database (RTL `90efeb1`, flow `262bbee`), toward releas
 Open for release 1.2:
 
 * Neither database of the present RTL (`fdb3db2`) is built, so nothing in the table below is known of it. Run r21 ([record](runs/r21_full_rate_repair.rst)) built it stage by stage through global route (variant `r21b`), and its detailed route was stopped in its third pass: setup +24.2 ps and hold +2.3 ps at SS, hold -18.7 ps at FF before the post-route repair, no overflow, and 3 tree pins over 60 ps, up to 121.4 ps at a buffer of the global route's slew repair. The release run, its 880 MHz round, the sign-off of both databases, the `shift` figures on the SE-pin constraints and the power with eight FIFO entries are still to come.
-* The eight FIFO entries and the join take 34,418 cells and 5,036 um2 after placement against 19,116 cells and 3,159 um2 with six entries (runs r21 and r20), and synthesis gives 116,507 cells against 99,843.
+* The eight FIFO entries and the join take 34,418 cells and 5,036 um2 after placement against 19,116 cells and 3,159 um2 with six entries (run r21, variant `r21b`, RTL `fdb3db2`; run r20, RTL `f30bc0d`), and synthesis gives 116,507 cells against 99,843.
 * A stream of residual tokens longer than 9 nibbles that falls behind at full rate can't catch up where the other streams fill every word, since a batch never holds more than one word, and a drop there starts a loop that lasts as long as the traffic: with hits on stream 7 beside 12- and 13-nibble residual streams 5 and 6 (28 nibbles a cycle), 775 to 875 of 3,000 headers drop in a kilocycle (Interface, Overflow).
 * A stream that has fallen one or two entries behind delivers its tokens up to two cycles later than the 12-cycle latency bound allows until it catches up, and a stream of long residual tokens may stay behind; this follows from the credit count and was not measured.
-* On run r20's routed database the post-route clock trim delayed 760 leaf buffers and took setup at SS from +35.2 to +3.5 ps on the repair's estimate.
+* On run r20's routed database (RTL `f30bc0d`, flow `f2f90ac`) the post-route clock trim delayed 760 leaf buffers and took setup at SS from +35.2 to +3.5 ps on the repair's estimate.
 
 Open from run r18 (flow `262bbee`; the two fixes since are in `3eda04a`):
 
