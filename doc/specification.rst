@@ -3,7 +3,7 @@ Trace compressor specification
 
 The trace compressor watches the read and write address channels of four AXI4 monitor taps and turns every accepted header into a short token.
 Eight streams (tap 0 to 3, AR and AW) are filtered, predicted from a per-ID context and encoded.
-Up to ``LANES`` tokens a cycle are packed into 128-bit trace words, buffered, and sent on a 128-bit ATB master.
+Up to ``LANES`` FIFO entries a cycle (one token, or a stream's tokens joined up to 12 nibbles) are packed into 128-bit trace words, buffered, and sent on a 128-bit ATB master.
 You program and read it over a 32-bit AHB-Lite slave on the debug fabric clock.
 The block is one flat level in ASAP7, signed off at 850 MHz and then moved to 880 MHz by timing ECO on the routed database.
 The SoC carries two copies, one on each half of its coherent interconnect.

@@ -1,7 +1,7 @@
 # Trace compressor
 
 The trace compressor watches the read and write address channels of four AXI4 monitor taps of an interconnect and turns every accepted header into a short hit or residual token, predicted from a per-ID context.
-Eight streams are filtered, predicted and encoded, packed up to six tokens a cycle into 128-bit trace words, buffered in two SRAMs and sent on a 128-bit ATB master.
+Eight streams are filtered, predicted and encoded, packed up to six FIFO entries a cycle (one token, or a stream's tokens joined up to 12 nibbles) into 128-bit trace words, buffered in two SRAMs and sent on a 128-bit ATB master.
 Software programs it over a 32-bit AHB-Lite slave on the debug fabric clock.
 It is one flat ASAP7 block with 18 SRAM macros (`fakeregfile_128x64`), built for 850 MHz and moved to 880 MHz by timing ECO rounds on the routed 850 MHz database.
 
