@@ -618,18 +618,29 @@ class bench_runs;
     return total;
   endfunction
 
-  // Headers of streams 0 to streams - 1 captured from one cycle to another and never traced, with each of them
-  // at full rate; returns once the last of them can have been traced
-  task full_rate_loss(longint unsigned from, longint unsigned to, output int lost, input int streams = 6);
-    while (cycle < from)
+  task wait_until(longint unsigned at);
+    while (cycle < at)
       @(clk_done);
+  endtask
+
+  // Headers of streams 0 to streams - 1 captured from one cycle to another and never traced, with each of them
+  // at full rate; returns once the last of them can have been traced. The scoreboard's latency figures then
+  // cover the tokens of the same headers.
+  task full_rate_loss(longint unsigned from, longint unsigned to, output int lost, input int streams = 6);
+    wait_until(from);
     sb.rate_count = 0;
     sb.rate_from = from;
     sb.rate_to = to;
-    while (cycle < to + 40)
-      @(clk_done);
+    sb.latency_from = from;
+    sb.latency_to = to - 1;
+    sb.max_latency = -1;
+    sb.max_latency_stream = -1;
+    sb.latency_tokens = 0;
+    sb.latency_padded_tokens = 0;
+    wait_until(to + 40);
     lost = int'(streams * (to - from) - sb.rate_count);
     sb.rate_from = '1;
+    sb.latency_from = '1;
   endtask
 
   // 4. A stream disabled in mid-traffic and enabled again in the same trace
@@ -1739,35 +1750,36 @@ class bench_runs;
                    sb.decoder.corner_words, sb.decoder.corner_batches));
   endtask
 
-  // Hit and residual tokens at full rate on up to LANES streams, with each cycle's tokens within one word: a head
-  // that waits may cost headers while the restarts of the enable pass, but no header drops in a window long
-  // after them, except at exactly 32 nibbles a cycle, which leaves no room for the overflow tokens that report the
-  // start's drops and is only measured
+  // Hit and residual tokens at full rate on up to LANES streams, with each cycle's tokens within one word. A
+  // stream that falls behind at the start, a sync request or a flush must catch up. The windows after each must
+  // have no drop and, below 32 nibbles a cycle, no token later than 12 cycles.
   task full_rate_mixes();
-    int residual_lengths[5][2];
-    int used[5];
+    int residual_lengths[6][2];
+    int used[6];
     int placements[2][3] = '{'{7, 5, 6}, '{3, 1, 2}};
     int placed_lengths[4][3] = '{'{3, 12, 13}, '{3, 10, 15}, '{3, 12, 14}, '{3, 13, 16}};
 
     // Streams used and residual token lengths of each mix, with hits on the other streams; the fourth mix
     // uses four streams, two of them residual, whose backlog can only move between them
     case (lanes)
-      4: residual_lengths = '{'{17, 0}, '{10, 13}, '{11, 12}, '{11, 11}, '{12, 14}};
-      5: residual_lengths = '{'{14, 0}, '{9, 10}, '{10, 10}, '{11, 11}, '{11, 12}};
-      6: residual_lengths = '{'{11, 0}, '{13, 0}, '{8, 9}, '{11, 11}, '{17, 0}};
-      7: residual_lengths = '{'{8, 0}, '{10, 0}, '{11, 0}, '{11, 11}, '{14, 0}};
-      8: residual_lengths = '{'{8, 0}, '{9, 0}, '{10, 0}, '{11, 11}, '{11, 0}};
+      4: residual_lengths = '{'{17, 0}, '{10, 13}, '{11, 12}, '{11, 11}, '{12, 14}, '{8, 8}};
+      5: residual_lengths = '{'{14, 0}, '{9, 10}, '{10, 10}, '{11, 11}, '{11, 12}, '{8, 8}};
+      6: residual_lengths = '{'{11, 0}, '{13, 0}, '{8, 9}, '{11, 11}, '{17, 0}, '{8, 8}};
+      7: residual_lengths = '{'{8, 0}, '{10, 0}, '{11, 0}, '{11, 11}, '{14, 0}, '{8, 8}};
+      8: residual_lengths = '{'{8, 0}, '{9, 0}, '{10, 0}, '{11, 11}, '{11, 0}, '{8, 8}};
       default: begin
         fail($sformatf("no full-rate mixes for LANES %0d", lanes));
         return;
       end
     endcase
-    used = '{lanes, lanes, lanes, 4, lanes};
+
+    // The sixth mix leaves out a hit stream at LANES 8, where six hits and two 8-nibble tokens need 34 nibbles
+    used = '{lanes, lanes, lanes, 4, lanes, lanes < 8 ? lanes : 7};
     if (lanes == 4)
       used[2] = 3;
 
     // Hits on the first streams, residual tokens on the last
-    for (int mix = 0; mix < 5; mix++) begin
+    for (int mix = 0; mix < 6; mix++) begin
       int streams[$];
       int lengths[$];
       int residual_streams = 0;
@@ -1784,13 +1796,11 @@ class bench_runs;
 
     // One hit stream beside two residual streams, on streams other than the first ones and with the hit
     // stream next after the residual streams in the round-robin order. Three streams fit every build of
-    // 4 to 8 lanes. The 32-nibble mix runs on the first placement only.
+    // 4 to 8 lanes.
     foreach (placements[place]) begin
       foreach (placed_lengths[mix]) begin
         int streams[$];
         int lengths[$];
-        if (place > 0 && mix == 3)
-          continue;
         foreach (placements[place][k]) begin
           streams.push_back(placements[place][k]);
           lengths.push_back(placed_lengths[mix][k]);
@@ -1804,7 +1814,11 @@ class bench_runs;
   endtask
 
   // Enable the given streams at full rate, each with hit tokens (a length of 3) or residual tokens of its own
-  // length, and judge the kilocycles from 3,000 and from 7,000 cycles after the enable
+  // length. Window W1 runs from 3,000 to 4,000 cycles after the enable, then a sync request at 4,500 and a flush
+  // at 5,500 put the streams behind again, and window W2 runs from 7,000 to 8,000. Each window must have no drop,
+  // and below 32 nibbles a cycle no token may take more than 12 cycles from its capture edge to its ATB transfer.
+  // At exactly 32 nibbles a cycle the latency is printed and not judged, because a backlog can never drain there.
+  // Tokens in padded words are timed as well.
   task full_rate_mix(int streams[$], int lengths[$]);
     longint unsigned enable_at;
     longint unsigned dropped;
@@ -1833,33 +1847,62 @@ class bench_runs;
     hits = $sformatf("%0d streams", streams.size() - residual_streams);
     if (streams.size() - residual_streams == 1)
       hits = "1 stream";
-    note($sformatf("%s of hit tokens and %0d of %s-nibble residual tokens on streams %s at full rate, %0d nibbles a cycle",
-                   hits, residual_streams, residual, names, nibbles));
+    note($sformatf("%s of hit tokens and %0d of %s-nibble residual tokens on streams %s at full rate, %0d nibbles a cycle, CTRL %02h",
+                   hits, residual_streams, residual, names, nibbles, mask));
 
+    // Enable at a random phase
     clk_wait(random_range(1, 8));
     reg_write(REG_CTRL, {24'h0, mask});
     enable_at = cycle;
     dropped = dropped_total();
-    clk_wait(2900);
+    sb.latency_padded = 1;
+    wait_until(enable_at + 2900);
     note($sformatf("%0d nibbles a cycle: start of %0d streams dropped %0d headers", nibbles, streams.size(),
                    dropped_total() - dropped));
+    full_rate_window("W1", enable_at, 3000, streams.size(), nibbles);
 
-    // Tokens of exactly one word a cycle leave no room for the overflow tokens of the start's drops, so a
-    // 32-nibble mix is measured and not judged
-    for (int window = 3000; window <= 7000; window += 4000) begin
-      string measured = "";
-      int lost;
-      full_rate_loss(enable_at + window, enable_at + window + 1000, lost, streams.size());
-      if (nibbles >= WORD_NIBBLES)
-        measured = " (measured only)";
-      note($sformatf("%0d nibbles a cycle: %0d of %0d headers traced from cycle %0d to %0d after the enable, %0d dropped%s",
-                     nibbles, 1000 * streams.size() - lost, 1000 * streams.size(), window, window + 1000, lost,
-                     measured));
-      if (lost != 0 && nibbles < WORD_NIBBLES)
-        fail($sformatf("%0d headers dropped in 1000 cycles at %0d nibbles a cycle, %0d cycles after the enable",
-                       lost, nibbles, window));
-    end
+    // Sync request
+    wait_until(enable_at + 4498);
+    dropped = dropped_total();
+    sink.request_sync(enable_at + 4500);
+    wait_until(enable_at + 5498);
+    note($sformatf("%0d nibbles a cycle: sync request at cycle 4500 after the enable dropped %0d headers", nibbles,
+                   dropped_total() - dropped));
+
+    // Flush
+    dropped = dropped_total();
+    flush_and_wait();
+    wait_until(enable_at + 6900);
+    note($sformatf("%0d nibbles a cycle: flush at cycle 5500 after the enable dropped %0d headers", nibbles,
+                   dropped_total() - dropped));
+    if (cycle > enable_at + 6900)
+      fail($sformatf("%0d nibbles a cycle: the flush at cycle 5500 after the enable ended at cycle %0d, after window W2 began",
+                     nibbles, cycle - enable_at));
+    else
+      full_rate_window("W2", enable_at, 7000, streams.size(), nibbles);
+
+    sb.latency_padded = 0;
     stop_streams();
+  endtask
+
+  // Judge one kilocycle of a full-rate mix from the given cycle after the enable
+  task full_rate_window(string window, longint unsigned enable_at, int start, int streams, int nibbles);
+    int lost;
+    string latency = "no token timed";
+    full_rate_loss(enable_at + start, enable_at + start + 1000, lost, streams);
+    if (sb.max_latency >= 0)
+      latency = $sformatf("latency at most %0d cycles (stream %0d) over %0d tokens, %0d of them in padded words",
+                          sb.max_latency, sb.max_latency_stream, sb.latency_tokens, sb.latency_padded_tokens);
+    note($sformatf("%s, %0d nibbles a cycle: %0d of %0d headers traced from cycle %0d to %0d after the enable, %0d dropped, %s",
+                   window, nibbles, 1000 * streams - lost, 1000 * streams, start, start + 1000, lost, latency));
+    if (lost != 0)
+      fail($sformatf("%s: %0d headers dropped in 1000 cycles at %0d nibbles a cycle, %0d cycles after the enable",
+                     window, lost, nibbles, start));
+    if (nibbles < WORD_NIBBLES && sb.max_latency > 12)
+      fail($sformatf("%s: a token of stream %0d took %0d cycles from tap to ATB at %0d nibbles a cycle, %0d cycles after the enable; the specification's maximum is 12",
+                     window, sb.max_latency_stream, sb.max_latency, nibbles, start));
+    if (nibbles < WORD_NIBBLES && sb.max_latency < 0)
+      fail($sformatf("%s: no token timed at %0d nibbles a cycle, %0d cycles after the enable", window, nibbles, start));
   endtask
 
   // Set stream s at full rate on one ID with fixed attributes. A length of 3 gives hits on a stride of 0x100008
