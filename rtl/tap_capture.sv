@@ -25,6 +25,7 @@ module tap_capture
   input  logic [ID_WIDTH-1:0]           id_mask,
   input  logic                          restart_request,
   input  logic                          fifo_pop,
+  input  logic                          fifo_pop_second,
   input  logic                          fifo_merge,
   input  logic                          overflow_take,
   output logic                          read_enable,
@@ -134,7 +135,7 @@ module tap_capture
   assign restart_entry = restart_pending & credit_free;
 
   // Count the credits
-  // The selector's pop is already registered and returns its credit at the
+  // The selector's pop is already registered and returns its credits at the
   // same edge. A token that joined the FIFO's tail entry took no entry, so
   // its credit returns a cycle after the merge. Both outcomes of the spend
   // are prepared, and the filter result only picks one of them.
@@ -151,7 +152,7 @@ module tap_capture
     end
   end
 
-  assign credits_kept = credits + CREDIT_WIDTH'(fifo_pop) + CREDIT_WIDTH'(merge_seen);
+  assign credits_kept = credits + CREDIT_WIDTH'(fifo_pop) + CREDIT_WIDTH'(fifo_pop_second) + CREDIT_WIDTH'(merge_seen);
   assign credits_spent = credits_kept - 1'b1;
   assign spend = credit_free & (passed | restart_pending);
 

@@ -10,6 +10,10 @@ module token_packer
   input  logic [STREAMS-1:0][TOKEN_WIDTH-1:0]        head_token,
   input  logic [LANES-1:0][STREAMS-1:0]              lane_select,
   input  logic [OFFSET_COPIES-1:0][LANES-1:1][5:0]  lane_offset,
+  input  logic [STREAMS-1:0][TOKEN_WIDTH-1:0]        second_token,
+  input  logic [STREAMS-1:0]                         second_select,
+  input  logic [OFFSET_COPIES-1:0][4:0]              second_offset,
+  input  logic [NIBBLE_COUNT_WIDTH-1:0]              second_nibbles,
   input  logic [5:0]                                 batch_start,
   input  logic                                       batch_emit,
   input  logic [STREAMS-1:0]                         chosen,
@@ -54,8 +58,9 @@ module token_packer
 
   // Gather the chosen entries into lanes
   // A chosen entry is always at the head of its FIFO in the cycle after the
-  // choice, which is this cycle.
+  // choice, which is this cycle, and the second entry of a pair is behind it.
   logic [LANES-1:0][TOKEN_WIDTH-1:0] lane_token;
+  logic [TOKEN_WIDTH-1:0]            pair_token;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -66,6 +71,12 @@ module token_packer
         if (select[stream]) begin
           lane_token[lane] = lane_token[lane] | head_token[stream];
         end
+      end
+    end
+    pair_token = '0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (second_select[stream]) begin
+        pair_token = pair_token | second_token[stream];
       end
     end
   end
@@ -88,7 +99,7 @@ module token_packer
         partial[index] = partial[2 * index] + partial[2 * index + 1];
       end
     end
-    taken_nibbles = partial[0];
+    taken_nibbles = partial[0] + 7'(second_nibbles);
     sync_valid = 1'b0;
     sync_stream = '0;
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -112,9 +123,14 @@ module token_packer
 
   always_comb begin
     logic [OFFSET_COPIES-1:0][5:0] overflow_offset;
+    logic [OFFSET_COPIES-1:0][5:0] pair_offset;
     overflow_offset = {OFFSET_COPIES{taken_nibbles[5:0]}};
     lanes_placed = WINDOW_WIDTH'(lane_token[0]);
     lanes_placed = lanes_placed | place_lane(WINDOW_WIDTH'(overflow_token), overflow_offset);
+    for (int copy = 0; copy < OFFSET_COPIES; copy++) begin
+      pair_offset[copy] = 6'(second_offset[copy]);
+    end
+    lanes_placed = lanes_placed | place_lane(WINDOW_WIDTH'(pair_token), pair_offset);
     for (int lane = 1; lane < LANES; lane++) begin
       logic [OFFSET_COPIES-1:0][5:0] offset;
       for (int copy = 0; copy < OFFSET_COPIES; copy++) begin

@@ -16,6 +16,8 @@ module token_selector
   input  logic [STREAMS-1:0]                          enable,
   input  logic [STREAMS-1:0]                          stream_busy,
   output logic [STREAMS-1:0]                          fifo_pop,
+  output logic [STREAMS-1:0]                          fifo_pop_second,
+  output logic [STREAMS-1:0]                          second_guard,
   output logic                                        merge_allow,
   output logic [STREAMS-1:0]                          overflow_take,
   output logic [STREAMS-1:0]                          restart_request,
@@ -28,6 +30,8 @@ module token_selector
   output logic                                        idle,
   output logic [LANES-1:0][STREAMS-1:0]               lane_select,
   output logic [OFFSET_COPIES-1:0][LANES-1:1][5:0]    lane_offset,
+  output logic [OFFSET_COPIES-1:0][4:0]              second_offset,
+  output logic [NIBBLE_COUNT_WIDTH-1:0]               second_nibbles,
   output logic [5:0]                                  batch_start,
   output logic                                        batch_emit,
   output logic [STREAMS-1:0]                          chosen_restart,
@@ -47,7 +51,8 @@ module token_selector
   localparam int LONG_NIBBLES = WORD_NIBBLES - OVERFLOW_NIBBLES - SYNC_NIBBLES;
   localparam int GROUP_SIZE = 4;
   localparam int GROUPS = STREAMS / GROUP_SIZE;
-  localparam int PATTERNS = GROUP_SIZE + 1;
+  localparam int PATTERNS = GROUP_SIZE + 2;
+  localparam int ALONE = GROUP_SIZE + 1;
 
   // Rotate a stream vector so that position k holds stream first + k
   function automatic logic [STREAMS-1:0] rotate(logic [STREAMS-1:0] value, logic [STREAMS-1:0] first);
@@ -76,11 +81,15 @@ module token_selector
   // Tell whether a pattern takes a slot of a group
   // Slot i of group g is position 4g + i + 1 of this cycle. Pattern p takes
   // the first p of these positions in order, and in the last group position
-  // 0 comes first, because it leads the order.
+  // 0 comes first, because it leads the order. The last pattern takes
+  // position 0 alone, without the pair that it could not fit.
   function automatic logic pattern_takes(int group, int pattern, int slot);
     int position;
     int lead;
     position = (GROUP_SIZE * group + slot + 1) % STREAMS;
+    if (pattern == ALONE) begin
+      pattern = 1;
+    end
     lead = (GROUP_SIZE * group + GROUP_SIZE) % STREAMS == 0 ? 1 : 0;
     if (position == 0) begin
       return pattern >= 1;
@@ -162,6 +171,10 @@ module token_selector
   logic [STREAMS-1:0]                                         fits;
   logic [STREAMS-1:0]                                         take;
   logic [STREAMS-1:0]                                         choose;
+  logic                                                       pair_go;
+  logic                                                       lead_alone;
+  logic                                                       lead_paired;
+  logic [NIBBLE_COUNT_WIDTH-1:0]                              lead_second_nibbles;
   logic [STREAMS-1:0]                                         chosen;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         copy_valid;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         copy_restart;
@@ -206,10 +219,12 @@ module token_selector
     end
   end
 
-  // Prepare each position for both outcomes of the choice
+  // Prepare each position for every outcome of the choice
   // Rows are copied whole into locals before single entries are picked, to
   // stay within what Icarus elaborates. The kept row is the copy after the
-  // write alone, the taken row the copy after the write and a pop.
+  // write alone, the taken row the copy after the write and a pop, and the
+  // paired row the copy after the write and a pop of two, which only the
+  // first position uses.
   logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         kept_valid;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         kept_restart;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] kept_nibbles;
@@ -224,6 +239,17 @@ module token_selector
   logic [STREAMS-1:0]                                         taken_head_restart;
   logic [STREAMS-1:0]                                         taken_head_long;
   logic [STREAMS-1:0][NIBBLE_COUNT_WIDTH-1:0]                 taken_head_nibbles;
+  logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         paired_valid;
+  logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         paired_restart;
+  logic [STREAMS-1:0][FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] paired_nibbles;
+  logic [STREAMS-1:0]                                         paired_head_valid;
+  logic [STREAMS-1:0]                                         paired_head_restart;
+  logic [STREAMS-1:0]                                         paired_head_long;
+  logic [STREAMS-1:0][NIBBLE_COUNT_WIDTH-1:0]                 paired_head_nibbles;
+  logic [STREAMS-1:0]                                         kept_second_ready;
+  logic [STREAMS-1:0][NIBBLE_COUNT_WIDTH-1:0]                 kept_second_nibbles;
+  logic [STREAMS-1:0]                                         taken_second_ready;
+  logic [STREAMS-1:0][NIBBLE_COUNT_WIDTH-1:0]                 taken_second_nibbles;
 
   always_comb begin
     for (int position = 0; position < STREAMS; position++) begin
@@ -235,38 +261,56 @@ module token_selector
       logic [FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] nibbles_hold;
       logic [FIFO_DEPTH-1:0]                         restart_shift;
       logic [FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] nibbles_shift;
+      logic [FIFO_DEPTH-1:0]                         restart_pair;
+      logic [FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] nibbles_pair;
       logic [FIFO_DEPTH-1:0]                         valid_hold;
       logic [FIFO_DEPTH-1:0]                         valid_shift;
+      logic [FIFO_DEPTH-1:0]                         valid_pair;
       logic [FIFO_DEPTH-1:0]                         shifted;
+      logic [FIFO_DEPTH-1:0]                         shifted_two;
       logic [FIFO_DEPTH-1:0]                         slot_hold;
       logic [FIFO_DEPTH-1:0]                         slot_shift;
+      logic [FIFO_DEPTH-1:0]                         slot_pair;
       valid_row = copy_valid[position];
       restart_row = copy_restart[position];
       nibbles_row = copy_nibbles[position];
       tail_row = valid_row & ~(valid_row >> 1);
       shifted = valid_row >> 1;
+      shifted_two = valid_row >> 2;
       slot_hold = {FIFO_DEPTH{write_order[position]}} & ~valid_row & {valid_row[FIFO_DEPTH-2:0], 1'b1}
                 | {FIFO_DEPTH{merge_order[position]}} & tail_row;
       slot_shift = {FIFO_DEPTH{write_order[position]}} & ~shifted & {shifted[FIFO_DEPTH-2:0], 1'b1}
                  | {FIFO_DEPTH{merge_order[position]}} & (tail_row >> 1);
+      slot_pair = {FIFO_DEPTH{write_order[position]}} & ~shifted_two & {shifted_two[FIFO_DEPTH-2:0], 1'b1}
+                | {FIFO_DEPTH{merge_order[position]}} & (tail_row >> 2);
       for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
         logic                          restart_above;
         logic [NIBBLE_COUNT_WIDTH-1:0] nibbles_above;
+        logic                          restart_two_above;
+        logic [NIBBLE_COUNT_WIDTH-1:0] nibbles_two_above;
         restart_above = slot < FIFO_DEPTH - 1 ? restart_row[(slot + 1) % FIFO_DEPTH] : 1'b0;
         nibbles_above = slot < FIFO_DEPTH - 1 ? nibbles_row[(slot + 1) % FIFO_DEPTH] : '0;
+        restart_two_above = slot < FIFO_DEPTH - 2 ? restart_row[(slot + 2) % FIFO_DEPTH] : 1'b0;
+        nibbles_two_above = slot < FIFO_DEPTH - 2 ? nibbles_row[(slot + 2) % FIFO_DEPTH] : '0;
         restart_hold[slot] = slot_hold[slot] ? write_restart_order[position] : restart_row[slot];
         nibbles_hold[slot] = slot_hold[slot] ? write_nibbles_order[position] : nibbles_row[slot];
         restart_shift[slot] = slot_shift[slot] ? write_restart_order[position] : restart_above;
         nibbles_shift[slot] = slot_shift[slot] ? write_nibbles_order[position] : nibbles_above;
+        restart_pair[slot] = slot_pair[slot] ? write_restart_order[position] : restart_two_above;
+        nibbles_pair[slot] = slot_pair[slot] ? write_nibbles_order[position] : nibbles_two_above;
       end
       valid_hold = valid_row | slot_hold;
       valid_shift = shifted | slot_shift;
+      valid_pair = shifted_two | slot_pair;
       kept_valid[position] = valid_hold;
       kept_restart[position] = restart_hold;
       kept_nibbles[position] = nibbles_hold;
       taken_valid[position] = valid_shift;
       taken_restart[position] = restart_shift;
       taken_nibbles[position] = nibbles_shift;
+      paired_valid[position] = valid_pair;
+      paired_restart[position] = restart_pair;
+      paired_nibbles[position] = nibbles_pair;
 
       // Form the next head for both outcomes
       kept_head_valid[position] = valid_hold[0];
@@ -277,6 +321,16 @@ module token_selector
       taken_head_restart[position] = valid_shift[0] & restart_shift[0];
       taken_head_nibbles[position] = valid_shift[0] ? nibbles_shift[0] : '0;
       taken_head_long[position] = valid_shift[0] && nibbles_shift[0] > NIBBLE_COUNT_WIDTH'(LONG_NIBBLES);
+      paired_head_valid[position] = valid_pair[0];
+      paired_head_restart[position] = valid_pair[0] & restart_pair[0];
+      paired_head_nibbles[position] = valid_pair[0] ? nibbles_pair[0] : '0;
+      paired_head_long[position] = valid_pair[0] && nibbles_pair[0] > NIBBLE_COUNT_WIDTH'(LONG_NIBBLES);
+
+      // Form the entry behind the next head, which a pair takes with it
+      kept_second_ready[position] = valid_hold[1] & ~restart_hold[0] & ~restart_hold[1];
+      kept_second_nibbles[position] = valid_hold[1] ? nibbles_hold[1] : '0;
+      taken_second_ready[position] = valid_shift[1] & ~restart_shift[0] & ~restart_shift[1];
+      taken_second_nibbles[position] = valid_shift[1] ? nibbles_shift[1] : '0;
     end
   end
 
@@ -286,6 +340,8 @@ module token_selector
   // of five patterns. The running sums of every pattern are formed here, off
   // the loop, and the choice only selects one of them. The second group wraps
   // to position 0, which is taken whenever any of its other positions is.
+  // The next first position counts its pair, and position 0 leaves the row
+  // of its pair when it takes one.
   logic [GROUPS-1:0][PATTERNS-1:0][GROUP_SIZE-1:0][SUM_WIDTH-1:0]   pattern_sum;
   logic [GROUPS-1:0][PATTERNS-1:0][GROUP_SIZE-1:0][COUNT_WIDTH-1:0] pattern_count;
   logic [GROUPS-1:0][PATTERNS-1:0][GROUP_SIZE-1:0]                  pattern_restart;
@@ -308,9 +364,26 @@ module token_selector
           logic taken;
           position = (GROUP_SIZE * group + slot + 1) % STREAMS;
           taken = pattern_takes(group, pattern, slot);
-          value[slot] = SUM_WIDTH'(taken ? taken_head_nibbles[position] : kept_head_nibbles[position]);
-          count[slot] = COUNT_WIDTH'(taken ? taken_head_valid[position] : kept_head_valid[position]);
-          restart[slot] = taken ? taken_head_restart[position] : kept_head_restart[position];
+          if (position == 0 && taken && lead_paired && pattern != ALONE) begin
+            value[slot] = SUM_WIDTH'(paired_head_nibbles[position]);
+            count[slot] = COUNT_WIDTH'(paired_head_valid[position]);
+            restart[slot] = paired_head_restart[position];
+          end else if (taken) begin
+            value[slot] = SUM_WIDTH'(taken_head_nibbles[position]);
+            count[slot] = COUNT_WIDTH'(taken_head_valid[position]);
+            restart[slot] = taken_head_restart[position];
+          end else begin
+            value[slot] = SUM_WIDTH'(kept_head_nibbles[position]);
+            count[slot] = COUNT_WIDTH'(kept_head_valid[position]);
+            restart[slot] = kept_head_restart[position];
+          end
+          if (position == 1) begin
+            if (taken) begin
+              value[slot] = value[slot] + SUM_WIDTH'(taken_second_ready[position] ? taken_second_nibbles[position] : '0);
+            end else begin
+              value[slot] = value[slot] + SUM_WIDTH'(kept_second_ready[position] ? kept_second_nibbles[position] : '0);
+            end
+          end
         end
         sum[0] = value[0];
         sum[1] = value[0] + value[1];
@@ -353,11 +426,15 @@ module token_selector
     for (int group = 0; group < GROUPS; group++) begin
       pattern_select[group] = '0;
       pattern_select[group][0] = 1'b1;
-      for (int pattern = 1; pattern < PATTERNS; pattern++) begin
+      for (int pattern = 1; pattern <= GROUP_SIZE; pattern++) begin
         if (fits[pattern_end(group, pattern)]) begin
           pattern_select[group] = '0;
           pattern_select[group][pattern] = 1'b1;
         end
+      end
+      if (group == GROUPS - 1 && lead_alone) begin
+        pattern_select[group] = '0;
+        pattern_select[group][ALONE] = 1'b1;
       end
     end
   end
@@ -372,7 +449,13 @@ module token_selector
         order_restart[position] <= 1'b0;
         order_long[position] <= 1'b0;
         order_nibbles[position] <= '0;
-      end else if (fits[next]) begin
+      end else if (next == 0 && pair_go) begin
+        copy_valid[position] <= paired_valid[next];
+        order_valid[position] <= paired_head_valid[next];
+        order_restart[position] <= paired_head_restart[next];
+        order_long[position] <= paired_head_long[next];
+        order_nibbles[position] <= paired_head_nibbles[next];
+      end else if (fits[next] || (next == 0 && lead_alone)) begin
         copy_valid[position] <= taken_valid[next];
         order_valid[position] <= taken_head_valid[next];
         order_restart[position] <= taken_head_restart[next];
@@ -385,8 +468,23 @@ module token_selector
         order_long[position] <= kept_head_long[next];
         order_nibbles[position] <= kept_head_nibbles[next];
       end
-      copy_restart[position] <= fits[next] ? taken_restart[next] : kept_restart[next];
-      copy_nibbles[position] <= fits[next] ? taken_nibbles[next] : kept_nibbles[next];
+      if (next == 0 && pair_go) begin
+        copy_restart[position] <= paired_restart[next];
+        copy_nibbles[position] <= paired_nibbles[next];
+      end else begin
+        copy_restart[position] <= fits[next] || (next == 0 && lead_alone) ? taken_restart[next] : kept_restart[next];
+        copy_nibbles[position] <= fits[next] || (next == 0 && lead_alone) ? taken_nibbles[next] : kept_nibbles[next];
+      end
+    end
+    if (rst) begin
+      lead_paired <= 1'b0;
+      lead_second_nibbles <= '0;
+    end else if (fits[1]) begin
+      lead_paired <= taken_second_ready[1];
+      lead_second_nibbles <= taken_second_nibbles[1];
+    end else begin
+      lead_paired <= kept_second_ready[1];
+      lead_second_nibbles <= kept_second_nibbles[1];
     end
     for (int group = 0; group < GROUPS; group++) begin
       logic [PATTERNS-1:0] select;
@@ -464,10 +562,11 @@ module token_selector
   end
 
   // Decide whether an overflow token goes
-  // The overflow token goes in a cycle in which every head that fits the word
-  // still fits beside it, so that it never makes a head wait. A head that
-  // waits at full rate costs its stream a header, and that drop would call
-  // for another overflow token. Only after OVERFLOW_PATIENCE cycles of
+  // The overflow token goes in a cycle in which every head is taken and
+  // still fits beside it, so that it never makes a head wait and never takes
+  // the room in which a stream that is behind catches up. A head that waits
+  // at full rate costs its stream a header, and that drop would call for
+  // another overflow token. Only after OVERFLOW_PATIENCE cycles of
   // waiting, when the heads keep the words full, is it budgeted first, and
   // then it still waits while the first entry is a sync with a token too
   // long to share the word with it, so that entry is never held back either.
@@ -511,9 +610,9 @@ module token_selector
   end
 
   assign overflow_ready = (overflow_waiting != '0) & buffer_room & ~pad_due;
-  assign overflow_beside = (fits_alone & ~fits_beside) == '0;
+  assign overflow_beside = (fits_alone & ~fits_beside) == '0 && (order_valid & ~fits_alone) == '0;
   assign overflow_first = overflow_ready & overflow_due & ~first_long & (last_hit | ~any_hit);
-  assign overflow_go = overflow_ready & (overflow_beside | overflow_first) & ~first_long;
+  assign overflow_go = overflow_ready & (overflow_beside | overflow_first) & ~first_long & ~lead_alone;
 
   always_ff @(posedge clk) begin
     if (rst || overflow_go || !overflow_ready) begin
@@ -567,7 +666,19 @@ module token_selector
       fits[position] = overflow_first ? fits_beside[position] : fits_alone[position];
       take[position] = order_valid[position] & fits[position];
     end
+    lead_alone = lead_paired & ~fits[0] & choice_open;
+    take[0] = take[0] | lead_alone;
   end
+
+  // Take the entry behind the first head with it
+  // A stream that fell behind catches up when it leads the order, which it
+  // does once in eight cycles. The pair is known a cycle ahead and counted in
+  // the sums like one entry, and it never holds a restart. Where it does not
+  // fit, the first head goes alone and nothing follows it, since the sums
+  // behind it count the pair. The FIFO joins no token into the entry behind
+  // its head while that entry may leave in the pair.
+  assign pair_go = lead_paired & fits[0];
+  assign second_guard = lead_paired ? turn : '0;
 
   assign choose = unrotate(take, turn);
 
@@ -594,7 +705,7 @@ module token_selector
       if (position == 0) begin
         taken = '0;
         synced = 1'b0;
-        position_last[position] = !fits[0];
+        position_last[position] = !fits[0] && !lead_alone;
       end else begin
         taken = nibble_sum[position - 1];
         synced = restart_any[position - 1];
@@ -623,6 +734,13 @@ module token_selector
         residue_after = residue_after | position_residue[position];
         emit_after = emit_after | position_emit[position];
       end
+    end
+    if (lead_alone) begin
+      logic [SUM_WIDTH-1:0] alone_end;
+      alone_end = SUM_WIDTH'(residue_nibbles) + SUM_WIDTH'(order_nibbles[0]);
+      residue_start = residue_nibbles;
+      emit_after = {2{alone_end >= SUM_WIDTH'(WORD_NIBBLES)}};
+      residue_after = {2{alone_end >= SUM_WIDTH'(WORD_NIBBLES) ? 6'(alone_end - SUM_WIDTH'(WORD_NIBBLES)) : 6'(alone_end)}};
     end
     if (pad_issue) begin
       emit_next = residue_nibbles != '0;
@@ -660,7 +778,7 @@ module token_selector
       for (int position = 0; position < STREAMS; position++) begin
         ranked[position] = order_valid[position] && head_sum[position] == COUNT_WIDTH'(lane + 1);
       end
-      used = (ranked & fits) != '0;
+      used = (ranked & (fits | STREAMS'(lead_alone))) != '0;
       lane_select_next[lane] = used ? unrotate(ranked, turn) : '0;
     end
     for (int lane = 1; lane < LANES; lane++) begin
@@ -711,16 +829,20 @@ module token_selector
   end
 
   // Copy the lane offsets, one copy for each quarter of the placed batch
+  // The second entry of a pair follows the first head.
   for (genvar copy = 0; copy < OFFSET_COPIES; copy++) begin : g_offset
     (* keep *)
     always_ff @(posedge clk) begin
       lane_offset[copy] <= lane_offset_next;
+      second_offset[copy] <= order_nibbles[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       chosen <= '0;
+      fifo_pop_second <= '0;
+      second_nibbles <= '0;
       lane_select <= '0;
       overflow_valid <= 1'b0;
       pad <= 1'b0;
@@ -728,6 +850,8 @@ module token_selector
       overflow_pointer <= '0;
     end else begin
       chosen <= choose;
+      fifo_pop_second <= pair_go ? turn : '0;
+      second_nibbles <= pair_go ? lead_second_nibbles : '0;
       lane_select <= lane_select_next;
       overflow_valid <= overflow_go;
       pad <= pad_issue;
@@ -745,6 +869,7 @@ module token_selector
   logic [STREAMS-1:0][ENTRY_WIDTH-1:0] in_flight_taken;
   logic [STREAMS-1:0][ENTRY_WIDTH-1:0] in_flight_next;
   logic [STREAMS-1:0][ENTRY_WIDTH-1:0] flush_left_taken;
+  logic [ENTRY_WIDTH-1:0]              in_flight_paired;
 
   assign entry_order = rotate(entry_taken, turn);
 
@@ -755,6 +880,10 @@ module token_selector
       in_flight_taken[position] = in_flight_kept[position] - ENTRY_WIDTH'(1);
       in_flight_next[position] = take[position] ? in_flight_taken[position] : in_flight_kept[position];
       flush_left_taken[position] = flush_left[position] - ENTRY_WIDTH'(1);
+    end
+    in_flight_paired = in_flight_kept[0] - ENTRY_WIDTH'(2);
+    if (pair_go) begin
+      in_flight_next[0] = in_flight_paired;
     end
   end
 
@@ -778,6 +907,9 @@ module token_selector
           if (take[position] && flush_left[position] != '0) begin
             flush_left_next[position] = flush_left_taken[position];
           end
+        end
+        if (pair_go && flush_left[0] > ENTRY_WIDTH'(1)) begin
+          flush_left_next[0] = flush_left[0] - ENTRY_WIDTH'(2);
         end
         if (pad_issue && flush_drained) begin
           flush_state_next = FLUSH_WAIT;

@@ -263,6 +263,8 @@ module trace_compressor
 
   logic [LANES-1:0][STREAMS-1:0]              lane_select;
   logic [OFFSET_COPIES-1:0][LANES-1:1][5:0]   lane_offset;
+  logic [OFFSET_COPIES-1:0][4:0]              second_offset;
+  logic [NIBBLE_COUNT_WIDTH-1:0]              second_nibbles;
   logic [5:0]                                 batch_start;
   logic                                       batch_emit;
   logic [STREAMS-1:0]                         chosen_restart;
@@ -282,12 +284,16 @@ module trace_compressor
   logic [STREAMS-1:0]                         head_restart;
   logic [STREAMS-1:0][TOKEN_WIDTH-1:0]        head_token;
   logic [STREAMS-1:0][NIBBLE_COUNT_WIDTH-1:0] head_nibbles;
+  logic [STREAMS-1:0][TOKEN_WIDTH-1:0]        second_token;
+  logic [STREAMS-1:0][NIBBLE_COUNT_WIDTH-1:0] second_length;
   logic [STREAMS-1:0]                         fifo_write;
   logic [STREAMS-1:0]                         fifo_restart;
   logic [STREAMS-1:0][NIBBLE_COUNT_WIDTH-1:0] fifo_nibbles;
   logic [STREAMS-1:0][DROP_COUNT_WIDTH-1:0]   overflow_count;
   logic [STREAMS-1:0]                         entry_taken;
   logic [STREAMS-1:0]                         fifo_pop;
+  logic [STREAMS-1:0]                         fifo_pop_second;
+  logic [STREAMS-1:0]                         second_guard;
   logic [STREAMS-1:0]                         fifo_merge;
   logic [STREAMS-1:0][NIBBLE_COUNT_WIDTH-1:0] fifo_length;
   logic                                       merge_allow;
@@ -352,6 +358,7 @@ module trace_compressor
       .id_mask         (id_mask[stream]),
       .restart_request (restart_request[stream]),
       .fifo_pop        (fifo_pop[stream]),
+      .fifo_pop_second (fifo_pop_second[stream]),
       .fifo_merge      (fifo_merge[stream]),
       .overflow_take   (overflow_take[stream]),
       .read_enable     (read_enable),
@@ -419,6 +426,8 @@ module trace_compressor
       .write_token    (fifo_token),
       .write_nibbles  (fifo_nibbles[stream]),
       .pop            (fifo_pop[stream]),
+      .pop_second     (fifo_pop_second[stream]),
+      .second_guard   (second_guard[stream]),
       .merge_allow    (merge_allow),
       .merge          (fifo_merge[stream]),
       .write_length   (fifo_length[stream]),
@@ -426,6 +435,8 @@ module trace_compressor
       .head_restart   (head_restart[stream]),
       .head_token     (head_token[stream]),
       .head_nibbles   (head_nibbles[stream]),
+      .second_token   (second_token[stream]),
+      .second_nibbles (second_length[stream]),
       .busy           (fifo_busy)
     );
 
@@ -435,6 +446,10 @@ module trace_compressor
         assert (head_valid[stream]);
         assert (head_restart[stream] == chosen_restart[stream]);
         assert (head_nibbles[stream] == chosen_nibbles[stream]);
+      end
+      if (!rst && fifo_pop_second[stream]) begin
+        assert (fifo_pop[stream]);
+        assert (second_length[stream] == second_nibbles);
       end
     end
   end
@@ -455,6 +470,8 @@ module trace_compressor
     .enable           (enable),
     .stream_busy      (stream_busy),
     .fifo_pop         (fifo_pop),
+    .fifo_pop_second  (fifo_pop_second),
+    .second_guard     (second_guard),
     .merge_allow      (merge_allow),
     .overflow_take    (overflow_take),
     .restart_request  (restart_request),
@@ -467,6 +484,8 @@ module trace_compressor
     .idle             (selector_idle),
     .lane_select      (lane_select),
     .lane_offset      (lane_offset),
+    .second_offset    (second_offset),
+    .second_nibbles   (second_nibbles),
     .batch_start      (batch_start),
     .batch_emit       (batch_emit),
     .chosen_restart   (chosen_restart),
@@ -489,6 +508,10 @@ module trace_compressor
     .head_token       (head_token),
     .lane_select      (lane_select),
     .lane_offset      (lane_offset),
+    .second_token     (second_token),
+    .second_select    (fifo_pop_second),
+    .second_offset    (second_offset),
+    .second_nibbles   (second_nibbles),
     .batch_start      (batch_start),
     .batch_emit       (batch_emit),
     .chosen           (fifo_pop),
