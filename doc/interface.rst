@@ -268,44 +268,43 @@ Overflow
 Each stream has eight token credits.
 A traced header spends one credit when it leaves the filter, and the credit returns after its token has left the stream's FIFO.
 A header that passes the filter when no credit is free is dropped.
-At full rate one header per cycle per stream is sustained while the tokens of each cycle fit one word, with the exception given at the end of this section.
+At full rate one header per cycle per stream is sustained while the tokens of each cycle fit one word.
 A cycle's tokens may fill up to two words less the bits still waiting in the packer, or one word where a sync token starts it.
 A head waits when they do not fit: beside a sync, after a restart of a busy stream, whose next headers are residual tokens, and in the pad cycle of every flush (see Flush).
-The stream then falls one entry behind, which two spare credits absorb.
+The stream then falls one entry behind, which two spare credits absorb, and catches up.
 A stream of hits catches up by joining its next tokens into one FIFO entry of at most 12 nibbles, which goes as one lane.
-A stream of residual tokens longer than 9 nibbles joins nothing and stays behind, but while its tokens keep their length and the tokens of each cycle fit one word, only an overflow token that has waited 16 cycles (see below) can put it further behind.
+Any stream catches up when it leads the round-robin order, which it does once in eight cycles: its head and the entry behind it then go together where the batch has room for both.
 A drop happens only when a stream falls more than two entries behind.
 The stream counts its drops, and an overflow token carries the count (saturating at 65535).
-The overflow token goes in the first cycle in which every head that fits the batch still fits beside it, so it never makes a head wait.
-Only when it has waited 16 cycles, because the heads keep every word full, is it placed ahead of them.
+The overflow token goes in the first cycle in which every head is taken and still fits beside it, so it never makes a head wait or takes the room in which a stream catches up.
+Only when it has waited 16 cycles is it placed ahead of the heads.
 It then still waits while the first head is a sync with a token too long to share the word with it, and, while any hit is among the heads, until the last head in the order is a hit.
 The count then restarts from the drops seen after it was taken.
 
-What a start, a restart and a flush cost at full rate was measured by the bench (run ``six_hits``, commit ``e7e6ebf``, the default seed and seeds 1 to 5), with six streams at full rate, each with one ID on a stride of 0x100008:
+What a start, a restart and a flush cost at full rate was measured by the bench (run ``six_hits``, bench ``d5f3562`` on RTL ``85c075a``, the default seed and seeds 1 to 5), with six streams at full rate, each with one ID on a stride of 0x100008:
 
-* the start of the six streams by one ``CTRL`` write drops 2 to 8 headers in all,
-* a sync request drops 2 to 8,
+* the start of the six streams by one ``CTRL`` write drops 2 to 7 headers in all,
+* a sync request drops 2 to 7,
 * a flush drops none,
 * the periodic restarts at a ``SYNC_INTERVAL`` of 512 drop 0 or 1 header in 8,000 cycles, which hold 8 restarts,
 * and after each of them no header drops while the tokens of each cycle fit one word.
 
-The same run enables mixes of hit streams and streams of residual tokens only, with 26 to 29 nibbles of tokens a cycle, and no header drops in the kilocycles from 3,000 and from 7,000 cycles after their enable:
+The same run enables mixes of hit streams and streams of residual tokens at full rate, requests a sync 4,500 cycles after the enable and a flush 1,000 cycles later, and judges the kilocycles from 3,000 and from 7,000 cycles after the enable.
+No header drops in them, and below 32 nibbles a cycle no token takes more than 12 cycles (see Words).
+The mixes are:
 
-* five hit streams beside one of 11 or 13 nibbles, and four beside two of 8 and 9 nibbles, on streams 0 to 5,
+* five hit streams beside one of 11, 13 or 17 nibbles, and four beside two of 8 and 9 or of 8 and 8 nibbles, on streams 0 to 5,
 * two hit streams beside two of 11 nibbles, on streams 0 to 3,
-* one hit stream beside two of 12 and 13, 10 and 15, or 12 and 14 nibbles, on streams 7, 5 and 6 and on streams 3, 1 and 2.
+* one hit stream beside two of 12 and 13, 10 and 15, 12 and 14, or 13 and 16 nibbles, on streams 7, 5 and 6 and on streams 3, 1 and 2.
 
-At exactly 32 nibbles a cycle no room is left for the overflow tokens that carry the start's drops, and the bench only measures the loss.
-Five hit streams beside one of 17 nibbles drop none after their start.
-One hit stream beside two of 13 and 16 nibbles, on streams 7, 5 and 6, drops none with three of the six seeds and 737 to 742 of its 3,000 headers a kilocycle with the other three.
-At that rate each overflow token must push a head out, and a residual stream that is already behind has no credit to spare (from the credit count, not traced in the run).
+In these mixes the start drops 0 to 25 headers, the sync request 0 to 30 and the flush 0 to 3, and the latest token in a judged kilocycle takes 10 to 12 cycles.
 A stream alone at full rate drops no header at a periodic restart (run ``single_stream``).
 Dropped headers never reach the stream's contexts, so a decoder stays in step across a drop.
 
 Words
 ~~~~~
 
-Each cycle the block packs up to ``LANES`` FIFO entries (6 in this build), which fill at most two words together with the bits still waiting in the packer, and emits at most one 128-bit word.
+Each cycle the block packs up to ``LANES`` FIFO entries (6 in this build), and the entry behind the first of them where that stream is behind, which fill at most two words together with the bits still waiting in the packer, and emits at most one 128-bit word.
 An entry holds one token, or tokens of one stream joined up to 12 nibbles (see Overflow).
 A word leaves once 128 bits are held.
 Bits that do not yet fill a word wait for the next tokens.
@@ -313,7 +312,6 @@ A partly full word leaves early only when a flush or a full stop pads it out wit
 Every word is whole, so ``atb_bytes`` is always 15.
 
 At full rate, with the ATB always ready and the buffer empty, a token reaches ``atb_data`` at most 12 cycles after its header was captured.
-This holds while no stream is behind; a stream that has fallen one or two entries behind (see Overflow) delivers its tokens up to two cycles later until it catches up, and a stream of long residual tokens may stay behind.
 At lower rates a token waits in the packer until later tokens fill its word, or until a flush or a full stop pads the word out.
 The count runs from the rising edge that samples the tap handshake to the rising edge at which the ATB transfer that holds the token's last nibble completes.
 
@@ -334,7 +332,7 @@ A flush starts on the rising edge at which ``atb_afvalid`` is sampled high.
 Every header captured at least two cycles before that edge is in a word whose transfer completes at an earlier edge than the one after which ``atb_afready`` is 1.
 Headers captured in the last two cycles before the edge may appear before or after the flush; that order is free.
 If the last such word is only partly full, it is padded out and sent.
-No token is chosen in the pad cycle, so a stream at full rate falls one entry behind and catches up by joining tokens (see Overflow for what a flush costs).
+No token is chosen in the pad cycle, so a stream at full rate falls one entry behind and catches up (see Overflow for what a flush costs).
 ``atb_afready`` is then 1 for exactly one cycle, and the block waits for ``atb_afvalid`` to fall before it can start another flush.
 A flush during back-pressure waits for the ATB to take every word up to and including the last flushed word.
 A sync request during a flush is served as usual, and its sync tokens may appear before or after ``atb_afready``.

@@ -3,7 +3,7 @@ Trace compressor specification
 
 The trace compressor watches the read and write address channels of four AXI4 monitor taps and turns every accepted header into a short token.
 Eight streams (tap 0 to 3, AR and AW) are filtered, predicted from a per-ID context and encoded.
-Up to ``LANES`` FIFO entries a cycle (one token, or a stream's tokens joined up to 12 nibbles) are packed into 128-bit trace words, buffered, and sent on a 128-bit ATB master.
+Up to ``LANES`` FIFO entries a cycle (one token, or a stream's tokens joined up to 12 nibbles), and one more for a stream that is behind, are packed into 128-bit trace words, buffered, and sent on a 128-bit ATB master.
 You program and read it over a 32-bit AHB-Lite slave on the debug fabric clock.
 The block is one flat level in ASAP7, signed off at 850 MHz and then moved to 880 MHz by timing ECO on the routed database.
 The SoC carries two copies, one on each half of its coherent interconnect.
@@ -63,7 +63,7 @@ The selector, packer, trace buffer and ATB stage are shared.
      - Token assembly and write into ``token_fifo`` (8 entries), or into its tail entry (Credits and FIFO depth).
    * - 6
      - ``token_selector``
-     - Round-robin choice of up to ``LANES`` FIFO heads, the sync and overflow tokens, nibble offsets.
+     - Round-robin choice of up to ``LANES`` FIFO heads and the entry behind the first head, the sync and overflow tokens, nibble offsets.
    * - 7
      - ``token_packer``
      - Each chosen token shifted to its nibble offset in a 256-bit batch.
@@ -126,21 +126,24 @@ The pop returns through a register at ``E + 5``, and stage 2 can spend the credi
 A credit is therefore held for six cycles, and six credits, each backed by one FIFO entry, would let one stream take a header every cycle with no slack.
 With four entries a stream keeps four headers in six cycles, which is 4,000 headers per thousand cycles for six streams (cycle model).
 
-The selector takes at most one entry of a stream a cycle.
+The selector takes one entry of a stream a cycle, or two where the stream leads the order (see below).
 A head waits when the batch can't hold it: beside a sync, whose batch holds one word, after a restart of a busy stream, whose next headers are residual tokens, beside an overflow token that has waited long enough to go first, and in the pad cycle of a flush, in which no token is chosen.
-A head that waits one cycle at full rate returns its credit one cycle late and leaves its stream one entry behind, and that backlog stays until the stream catches up.
+A head that waits one cycle at full rate returns its credit one cycle late and leaves its stream one entry behind until the stream catches up.
 Each stream therefore has eight credits and eight FIFO entries, two more than the loop needs, so that a wait costs no header.
 
-A stream catches up by joining tokens.
+A stream catches up by joining tokens or by a pair.
 A token written while two of its stream's entries are still unchosen joins the tail entry, if the two together take at most 12 nibbles and neither carries a restart.
 The tail is never the head that the selector may choose in that cycle, since the pop lags the choice by one cycle.
 The joined entry is one lane of the batch and goes as a whole, so the next choice takes both tokens, and the joined token's credit returns one cycle after the join.
 No token joins an entry while a flush drains, because the flush counts the entries that it waits for.
 A stream of hits catches up in a cycle that leaves three nibbles of room.
-A residual token longer than 9 nibbles joins nothing, so a stream of such tokens stays as far behind as its waits have left it.
-It does not fall further behind while each stream's tokens keep their length and the tokens of a cycle fit one word, because a batch without a sync may fill two words less the residue, which is at least one word, so the heads, one token of each stream, fit together (Selection and packing).
-Only an overflow token that has waited long enough to go first can then push a head out.
-The overflow token must not put a residual head behind (Selection and packing).
+A residual token longer than 9 nibbles joins nothing, and its stream catches up by a pair.
+When the stream that leads the round-robin order holds a second entry behind its head, and neither carries a restart, the selector takes both.
+The pair goes in lane 0, its second token is placed behind the head by one more shifter, and the pop of two returns two credits.
+The selector forms the pair a cycle ahead from its copy of the FIFO, and that FIFO joins no token into the entry behind its head in the cycle of the choice, since the entry may leave in the pair.
+Where the pair does not fit the batch, the head goes alone and no other head is taken in that cycle, so the first head always fits.
+Every stream leads once in eight cycles, so a stream that is behind makes up one entry in eight cycles wherever the batch has room for the pair, whatever the length of its tokens.
+The overflow token must leave that room (Selection and packing).
 What a start, a restart and a flush cost at full rate is given, with the run that measured it, in the interface description (Interface, Overflow).
 
 A restart is carried as a flag on the stream's next traced header.
@@ -150,18 +153,18 @@ Selection and packing
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each cycle the selector looks at the eight FIFO heads in round-robin order from a rotating pointer.
-It takes up to ``LANES`` heads, one per stream, while the residue and the batch together stay within two words, 256 bits.
+It takes up to ``LANES`` heads, one per stream, and the pair of the first stream where it has one (Credits and FIFO depth), while the residue and the batch together stay within two words, 256 bits.
 The batch may also hold one overflow token and one sync token, for a head that carries a restart.
 A batch with a sync token stays within one word, 128 bits, because the sync starts a word.
-The overflow token goes in a cycle in which every head that fits the batch also fits beside it, so the budget that decides the fit leaves it out.
+The overflow token goes in a cycle in which every head is taken and also fits beside it, so the budget that decides the fit leaves it out, and a head that waits keeps the room to catch up.
 Only after 16 cycles of waiting is it counted first, so that it can't starve while the heads keep every word full, and it then still waits while the first head is a sync too long to share the word with it.
 While any hit is among the heads, it also waits until the last head in the order is a hit, so the head that it pushes out is one that catches up by joining (Credits and FIFO depth).
-Since a batch may fill two words less the residue, the token falls due only where the batches keep at least 27 nibbles in the residue for 16 cycles, which takes a full word of tokens a cycle or more, so this wait only decides which stream loses headers at exactly 32 nibbles a cycle or in an overload.
+It falls due only where some head waits in each of 16 cycles, as at a full word of tokens a cycle or in an overload.
 The sync token goes first in the batch and starts a new word, and the nibbles left in the word before it are padding.
 The packer keeps a residue of 0 to 128 bits, places the batch after it in a 256-bit window, and emits the low word once 128 bits are held.
 Since the batch ends within the window and a word leaves in every cycle that holds one, the residue never exceeds 128 bits.
 The selector keeps the residue's length (a 6-bit nibble count) and passes the batch's start and the emit decision to the packer with the batch.
-Where the other streams fill most of each word, the room beyond one word lets the head of a stream that is behind go beside them, which a batch of one word would not.
+Where the other streams fill most of each word, the room beyond one word lets the head or the pair of a stream that is behind go beside them, which a batch of one word would not.
 
 Six hit tokens are 72 bits, so six streams of hits take six heads every cycle and the words leave at 72 bits a cycle.
 A selector that only fills the free part of the current word would take six hits and then four, which is five headers a cycle.
@@ -386,9 +389,9 @@ The other runs cover the cases in the design review table (Design review).
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen at commit ``93dd9c6``.
+The RTL in ``rtl/`` is frozen at commit ``85c075a``.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit message must give that reason.
 
 The first freeze, at ``c5aa8fd``, held releases 1.0 and 1.1.
 It was lifted for the SRAM clock gates and the input hold of the SRAM wrapper (Clock gating and scan), because the sign-off power report of release 1.1 gave 61.7 of its 92.3 mW to the macros' clock pins.
-It was lifted again for failing bench runs: the register file's held write (``f30bc0d``, run ``hreset``), the overflow token's place and the catch-up of a stream that falls behind at full rate (``f980125``, ``4d8c642``, ``da5721c``, ``89179ea`` and ``fdb3db2``, run ``six_hits``; Credits and FIFO depth), and the batch of two words less the residue (``5af960a`` and ``93dd9c6``, run ``six_hits``; Selection and packing).
+It was lifted again for failing bench runs: the register file's held write (``f30bc0d``, run ``hreset``), the overflow token's place and the catch-up of a stream that falls behind at full rate (``f980125``, ``4d8c642``, ``da5721c``, ``89179ea`` and ``fdb3db2``, run ``six_hits``; Credits and FIFO depth), the batch of two words less the residue (``5af960a`` and ``93dd9c6``, run ``six_hits``; Selection and packing), and the pair and the overflow token's room (``85c075a``, run ``six_hits``; Credits and FIFO depth).
