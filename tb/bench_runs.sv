@@ -634,9 +634,7 @@ class bench_runs;
     sb.latency_from = from;
     sb.latency_to = to - 1;
     sb.max_latency = -1;
-    sb.max_latency_stream = -1;
     sb.latency_tokens = 0;
-    sb.latency_padded_tokens = 0;
     wait_until(to + 40);
     lost = int'(streams * (to - from) - sb.rate_count);
     sb.rate_from = '1;
@@ -1818,7 +1816,7 @@ class bench_runs;
   // at 5,500 put the streams behind again, and window W2 runs from 7,000 to 8,000. Each window must have no drop,
   // and below 32 nibbles a cycle no token may take more than 12 cycles from its capture edge to its ATB transfer.
   // At exactly 32 nibbles a cycle the latency is printed and not judged, because a backlog can never drain there.
-  // Tokens in padded words are timed as well.
+  // The scoreboard times tokens in full words only, so every traced token of the window must be timed.
   task full_rate_mix(int streams[$], int lengths[$]);
     longint unsigned enable_at;
     longint unsigned dropped;
@@ -1855,7 +1853,6 @@ class bench_runs;
     reg_write(REG_CTRL, {24'h0, mask});
     enable_at = cycle;
     dropped = dropped_total();
-    sb.latency_padded = 1;
     wait_until(enable_at + 2900);
     note($sformatf("%0d nibbles a cycle: start of %0d streams dropped %0d headers", nibbles, streams.size(),
                    dropped_total() - dropped));
@@ -1881,28 +1878,31 @@ class bench_runs;
     else
       full_rate_window("W2", enable_at, 7000, streams.size(), nibbles);
 
-    sb.latency_padded = 0;
     stop_streams();
   endtask
 
   // Judge one kilocycle of a full-rate mix from the given cycle after the enable
   task full_rate_window(string window, longint unsigned enable_at, int start, int streams, int nibbles);
     int lost;
+    int traced;
     string latency = "no token timed";
     full_rate_loss(enable_at + start, enable_at + start + 1000, lost, streams);
+    traced = 1000 * streams - lost;
     if (sb.max_latency >= 0)
-      latency = $sformatf("latency at most %0d cycles (stream %0d) over %0d tokens, %0d of them in padded words",
-                          sb.max_latency, sb.max_latency_stream, sb.latency_tokens, sb.latency_padded_tokens);
+      latency = $sformatf("latency at most %0d cycles over %0d tokens", sb.max_latency, sb.latency_tokens);
     note($sformatf("%s, %0d nibbles a cycle: %0d of %0d headers traced from cycle %0d to %0d after the enable, %0d dropped, %s",
-                   window, nibbles, 1000 * streams - lost, 1000 * streams, start, start + 1000, lost, latency));
+                   window, nibbles, traced, 1000 * streams, start, start + 1000, lost, latency));
     if (lost != 0)
       fail($sformatf("%s: %0d headers dropped in 1000 cycles at %0d nibbles a cycle, %0d cycles after the enable",
                      window, lost, nibbles, start));
-    if (nibbles < WORD_NIBBLES && sb.max_latency > 12)
-      fail($sformatf("%s: a token of stream %0d took %0d cycles from tap to ATB at %0d nibbles a cycle, %0d cycles after the enable; the specification's maximum is 12",
-                     window, sb.max_latency_stream, sb.max_latency, nibbles, start));
-    if (nibbles < WORD_NIBBLES && sb.max_latency < 0)
-      fail($sformatf("%s: no token timed at %0d nibbles a cycle, %0d cycles after the enable", window, nibbles, start));
+    if (nibbles >= WORD_NIBBLES)
+      return;
+    if (sb.max_latency > 12)
+      fail($sformatf("%s: a token took %0d cycles from tap to ATB at %0d nibbles a cycle, %0d cycles after the enable; the specification's maximum is 12",
+                     window, sb.max_latency, nibbles, start));
+    if (sb.latency_tokens != traced)
+      fail($sformatf("%s: %0d of %0d traced tokens timed at %0d nibbles a cycle, %0d cycles after the enable; the others were in padded words",
+                     window, sb.latency_tokens, traced, nibbles, start));
   endtask
 
   // Set stream s at full rate on one ID with fixed attributes. A length of 3 gives hits on a stride of 0x100008

@@ -68,10 +68,7 @@ class trace_scoreboard;
   longint unsigned latency_from = '1;
   longint unsigned latency_to;
   int max_latency = -1;
-  int max_latency_stream = -1;
   longint unsigned latency_tokens;
-  longint unsigned latency_padded_tokens;
-  bit latency_padded;
   longint unsigned rate_from = '1;
   longint unsigned rate_to;
   longint unsigned rate_count;
@@ -217,16 +214,11 @@ class trace_scoreboard;
     traced[s]++;
     last_match_cycle[s] = now;
 
-    // Latency from capture edge to transfer
-    if ((full_word || latency_padded) && m.cycle >= latency_from && m.cycle <= latency_to) begin
+    if (full_word && m.cycle >= latency_from && m.cycle <= latency_to) begin
       int latency = int'(now - m.cycle);
       latency_tokens++;
-      if (!full_word)
-        latency_padded_tokens++;
-      if (latency > max_latency) begin
+      if (latency > max_latency)
         max_latency = latency;
-        max_latency_stream = s;
-      end
     end
     if (m.cycle >= rate_from && m.cycle < rate_to)
       rate_count++;
