@@ -80,9 +80,31 @@ module token_fifo
     end
   end
 
+  // Leave the second entry of a pair in place for a cycle
+  // The entries shift by at most one a cycle. Where a pop of two leaves one
+  // entry too many, entry 0 is marked as sent, the outputs start at entry 1,
+  // and the next shift removes it. The selector pairs no stream whose FIFO
+  // would still hold a sent entry.
+  logic sent;
+  logic shift;
+  logic removed_one;
+  logic removed_two;
+
+  assign shift = sent | pop;
+  assign removed_two = (sent & pop) | pop_second;
+  assign removed_one = shift & ~removed_two;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= removed_two;
+    end
+  end
+
   // Keep the entry behind the head whole while the selector may pair it
-  assign behind = pop_second ? (second_guard ? occupied[4] : occupied[3])
-                : pop ? (second_guard ? occupied[3] : occupied[2])
+  assign behind = removed_two ? (second_guard ? occupied[4] : occupied[3])
+                : removed_one ? (second_guard ? occupied[3] : occupied[2])
                 : (second_guard ? occupied[2] : occupied[1]);
   assign room = write_nibbles <= tail_room;
   assign merge = write & ~write_restart & merge_allow & behind & ~tail_restart & room;
@@ -100,66 +122,48 @@ module token_fifo
 
   assign write_length = write_data[TOKEN_WIDTH +: NIBBLE_COUNT_WIDTH];
 
-  // Find the write slot for a hold, a pop and a pop of two
-  // The pop arrives late from the selector, so every outcome is prepared and
+  // Find the write slot with and without a pop
+  // The pop arrives late from the selector, so both outcomes are prepared and
   // the pop only picks one of them.
   logic [FIFO_DEPTH-1:0] shifted;
-  logic [FIFO_DEPTH-1:0] shifted_two;
   logic [FIFO_DEPTH-1:0] slot_new_hold;
   logic [FIFO_DEPTH-1:0] slot_new_shift;
-  logic [FIFO_DEPTH-1:0] slot_new_shift_two;
   logic [FIFO_DEPTH-1:0] slot_hold;
   logic [FIFO_DEPTH-1:0] slot_shift;
-  logic [FIFO_DEPTH-1:0] slot_shift_two;
   logic [FIFO_DEPTH-1:0] occupied_hold;
   logic [FIFO_DEPTH-1:0] occupied_shift;
-  logic [FIFO_DEPTH-1:0] occupied_shift_two;
-  logic [FIFO_DEPTH-1:0] occupied_next;
 
   assign shifted = occupied >> 1;
-  assign shifted_two = occupied >> 2;
   assign slot_new_hold = {FIFO_DEPTH{place}} & ~occupied & {occupied[FIFO_DEPTH-2:0], 1'b1};
   assign slot_new_shift = {FIFO_DEPTH{place}} & ~shifted & {shifted[FIFO_DEPTH-2:0], 1'b1};
-  assign slot_new_shift_two = {FIFO_DEPTH{place}} & ~shifted_two & {shifted_two[FIFO_DEPTH-2:0], 1'b1};
   assign slot_hold = slot_new_hold | ({FIFO_DEPTH{merge}} & tail);
   assign slot_shift = slot_new_shift | ({FIFO_DEPTH{merge}} & (tail >> 1));
-  assign slot_shift_two = slot_new_shift_two | ({FIFO_DEPTH{merge}} & (tail >> 2));
   assign occupied_hold = occupied | slot_new_hold;
   assign occupied_shift = shifted | slot_new_shift;
-  assign occupied_shift_two = shifted_two | slot_new_shift_two;
-  assign occupied_next = pop_second ? occupied_shift_two : occupied_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       occupied <= '0;
-    end else if (pop) begin
-      occupied <= occupied_next;
+    end else if (shift) begin
+      occupied <= occupied_shift;
     end else begin
       occupied <= occupied_hold;
     end
   end
 
-  // Prepare each entry's value for a pop of one and of two
+  // Prepare each entry's value for both outcomes
+  logic [FIFO_DEPTH-1:0]                 restart_above;
+  logic [FIFO_DEPTH-1:0][DATA_WIDTH-1:0] data_above;
   logic [FIFO_DEPTH-1:0]                 restart_shift;
   logic [FIFO_DEPTH-1:0][DATA_WIDTH-1:0] data_shift;
 
+  assign restart_above = {write_restart, entry_restart[FIFO_DEPTH-1:1]};
+  assign data_above = {write_data, entry_data[FIFO_DEPTH-1:1]};
+
   always_comb begin
     for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-      logic                  one_restart;
-      logic                  two_restart;
-      logic [DATA_WIDTH-1:0] one_data;
-      logic [DATA_WIDTH-1:0] two_data;
-      one_restart = slot + 1 < FIFO_DEPTH ? entry_restart[(slot + 1) % FIFO_DEPTH] : write_restart;
-      one_data = slot + 1 < FIFO_DEPTH ? entry_data[(slot + 1) % FIFO_DEPTH] : write_data;
-      two_restart = slot + 2 < FIFO_DEPTH ? entry_restart[(slot + 2) % FIFO_DEPTH] : write_restart;
-      two_data = slot + 2 < FIFO_DEPTH ? entry_data[(slot + 2) % FIFO_DEPTH] : write_data;
-      if (pop_second) begin
-        restart_shift[slot] = slot_shift_two[slot] ? write_restart : two_restart;
-        data_shift[slot] = slot_shift_two[slot] ? write_data : two_data;
-      end else begin
-        restart_shift[slot] = slot_shift[slot] ? write_restart : one_restart;
-        data_shift[slot] = slot_shift[slot] ? write_data : one_data;
-      end
+      restart_shift[slot] = slot_shift[slot] ? write_restart : restart_above[slot];
+      data_shift[slot] = slot_shift[slot] ? write_data : data_above[slot];
     end
   end
 
@@ -172,9 +176,9 @@ module token_fifo
       entry_restart <= '0;
     end else begin
       for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-        if (pop && occupied_next[slot]) begin
+        if (shift && occupied_shift[slot]) begin
           entry_restart[slot] <= restart_shift[slot];
-        end else if (!pop && slot_hold[slot]) begin
+        end else if (!shift && slot_hold[slot]) begin
           entry_restart[slot] <= write_restart;
         end
       end
@@ -183,24 +187,25 @@ module token_fifo
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-      if (pop && occupied_next[slot]) begin
+      if (shift && occupied_shift[slot]) begin
         entry_data[slot] <= data_shift[slot];
-      end else if (!pop && slot_hold[slot]) begin
+      end else if (!shift && slot_hold[slot]) begin
         entry_data[slot] <= write_data;
       end
     end
   end
 
-  assign head_valid = occupied[0];
-  assign head_restart = entry_restart[0];
-  assign {head_nibbles, head_token} = entry_data[0];
-  assign {second_nibbles, second_token} = entry_data[1];
+  assign head_valid = sent ? occupied[1] : occupied[0];
+  assign head_restart = sent ? entry_restart[1] : entry_restart[0];
+  assign {head_nibbles, head_token} = sent ? entry_data[1] : entry_data[0];
+  assign {second_nibbles, second_token} = sent ? entry_data[2] : entry_data[1];
   assign busy = occupied[0];
 
   // Check the credit contract
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(place && !pop && occupied[FIFO_DEPTH-1]));
+      assert (!(place && !shift && occupied[FIFO_DEPTH-1]));
+      assert (!(pop_second && (sent || !pop || !head_valid || !(sent ? occupied[2] : occupied[1]))));
       assert (!(merge && write_nibbles < 5'd3));
       for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
         if (tail[slot]) begin
@@ -209,8 +214,7 @@ module token_fifo
         end
       end
       assert (!(write && (write_token >> (4 * write_nibbles)) != '0));
-      assert (!(pop && !occupied[0]));
-      assert (!(pop_second && !(pop && occupied[1])));
+      assert (!(pop && !head_valid));
     end
   end
 

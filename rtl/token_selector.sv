@@ -173,6 +173,8 @@ module token_selector
   logic [STREAMS-1:0]                                         choose;
   logic                                                       pair_go;
   logic                                                       lead_alone;
+  logic [STREAMS-1:0]                                         fifo_sent;
+  logic [STREAMS-1:0]                                         sent_next;
   logic                                                       lead_paired;
   logic [NIBBLE_COUNT_WIDTH-1:0]                              lead_second_nibbles;
   logic [STREAMS-1:0]                                         chosen;
@@ -379,7 +381,8 @@ module token_selector
           end
           if (position == 1) begin
             if (taken) begin
-              value[slot] = value[slot] + SUM_WIDTH'(taken_second_ready[position] ? taken_second_nibbles[position] : '0);
+              value[slot] = value[slot] + SUM_WIDTH'(taken_second_ready[position] && (sent_next & turn_next) == '0
+                                                     ? taken_second_nibbles[position] : '0);
             end else begin
               value[slot] = value[slot] + SUM_WIDTH'(kept_second_ready[position] ? kept_second_nibbles[position] : '0);
             end
@@ -480,7 +483,7 @@ module token_selector
       lead_paired <= 1'b0;
       lead_second_nibbles <= '0;
     end else if (fits[1]) begin
-      lead_paired <= taken_second_ready[1];
+      lead_paired <= taken_second_ready[1] & ((sent_next & turn_next) == '0);
       lead_second_nibbles <= taken_second_nibbles[1];
     end else begin
       lead_paired <= kept_second_ready[1];
@@ -676,8 +679,11 @@ module token_selector
   // the sums like one entry, and it never holds a restart. Where it does not
   // fit, the first head goes alone and nothing follows it, since the sums
   // behind it count the pair. The FIFO joins no token into the entry behind
-  // its head while that entry may leave in the pair.
+  // its head while that entry may leave in the pair. A FIFO that is left
+  // holding a sent entry by a pair takes no new pair until it has shifted
+  // it out, which the selector follows in a copy of each FIFO's flag.
   assign pair_go = lead_paired & fits[0];
+  assign sent_next = (fifo_sent & fifo_pop) | fifo_pop_second;
   assign second_guard = lead_paired ? turn : '0;
 
   assign choose = unrotate(take, turn);
@@ -843,6 +849,7 @@ module token_selector
       chosen <= '0;
       fifo_pop_second <= '0;
       second_nibbles <= '0;
+      fifo_sent <= '0;
       lane_select <= '0;
       overflow_valid <= 1'b0;
       pad <= 1'b0;
@@ -851,6 +858,7 @@ module token_selector
     end else begin
       chosen <= choose;
       fifo_pop_second <= pair_go ? turn : '0;
+      fifo_sent <= sent_next;
       second_nibbles <= pair_go ? lead_second_nibbles : '0;
       lane_select <= lane_select_next;
       overflow_valid <= overflow_go;
