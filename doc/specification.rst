@@ -140,6 +140,7 @@ A stream of hits catches up in a cycle that leaves three nibbles of room.
 A residual token longer than 9 nibbles joins nothing, and its stream catches up by a pair.
 When the stream that leads the round-robin order holds a second entry behind its head, and neither carries a restart, the selector takes both.
 The pair goes in lane 0, its second token is placed behind the head by one more shifter, and the pop of two returns two credits.
+The FIFO shifts by one entry a cycle, so an entry that a pair leaves in it stays, counted as sent, until a shift without a pop removes it, and a stream whose FIFO would then hold more than two sent entries takes no new pair. A stream falls at most two entries behind without a drop, so two pairs make it up.
 The selector forms the pair a cycle ahead from its copy of the FIFO, and that FIFO joins no token into the entry behind its head in the cycle of the choice, since the entry may leave in the pair.
 Where the pair does not fit the batch, the head goes alone and no other head is taken in that cycle, so the first head always fits.
 Every stream leads once in eight cycles, so a stream that is behind makes up one entry in eight cycles wherever the batch has room for the pair, whatever the length of its tokens.

@@ -80,32 +80,33 @@ module token_fifo
     end
   end
 
-  // Leave the second entry of a pair in place for a cycle
-  // The entries shift by at most one a cycle. Where a pop of two leaves one
-  // entry too many, entry 0 is marked as sent, the outputs start at entry 1,
-  // and the next shift removes it. The selector pairs no stream whose FIFO
-  // would still hold a sent entry.
-  logic sent;
-  logic shift;
-  logic removed_one;
-  logic removed_two;
+  // Leave the second entry of a pair in place
+  // The entries shift by at most one a cycle. Where a pop of two leaves an
+  // entry too many, the front entries are counted as sent, the outputs start
+  // behind them, and each later shift removes one. The selector pairs no
+  // stream whose FIFO would then hold more than two sent entries, which is
+  // as far as a stream can fall behind without a drop.
+  logic [1:0] sent;
+  logic [2:0] removed;
+  logic       shift;
 
-  assign shift = sent | pop;
-  assign removed_two = (sent & pop) | pop_second;
-  assign removed_one = shift & ~removed_two;
+  assign removed = 3'(sent) + 3'(pop) + 3'(pop_second);
+  assign shift = removed != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sent <= 1'b0;
-    end else begin
-      sent <= removed_two;
+      sent <= '0;
+    end else if (shift) begin
+      sent <= 2'(removed - 3'd1);
     end
   end
 
   // Keep the entry behind the head whole while the selector may pair it
-  assign behind = removed_two ? (second_guard ? occupied[4] : occupied[3])
-                : removed_one ? (second_guard ? occupied[3] : occupied[2])
-                : (second_guard ? occupied[2] : occupied[1]);
+  always_comb begin
+    logic [2:0] needed;
+    needed = removed + 3'(second_guard) + 3'd1;
+    behind = occupied[needed];
+  end
   assign room = write_nibbles <= tail_room;
   assign merge = write & ~write_restart & merge_allow & behind & ~tail_restart & room;
   assign place = write & ~merge;
@@ -195,17 +196,18 @@ module token_fifo
     end
   end
 
-  assign head_valid = sent ? occupied[1] : occupied[0];
-  assign head_restart = sent ? entry_restart[1] : entry_restart[0];
-  assign {head_nibbles, head_token} = sent ? entry_data[1] : entry_data[0];
-  assign {second_nibbles, second_token} = sent ? entry_data[2] : entry_data[1];
+  assign head_valid = occupied[sent];
+  assign head_restart = entry_restart[sent];
+  assign {head_nibbles, head_token} = entry_data[sent];
+  assign {second_nibbles, second_token} = entry_data[sent + 2'd1];
   assign busy = occupied[0];
 
   // Check the credit contract
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(place && !shift && occupied[FIFO_DEPTH-1]));
-      assert (!(pop_second && (sent || !pop || !head_valid || !(sent ? occupied[2] : occupied[1]))));
+      assert (!(pop_second && (!pop || !occupied[sent + 2'd1])));
+      assert (removed <= 3'd3);
       assert (!(merge && write_nibbles < 5'd3));
       for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
         if (tail[slot]) begin

@@ -173,8 +173,9 @@ module token_selector
   logic [STREAMS-1:0]                                         choose;
   logic                                                       pair_go;
   logic                                                       lead_alone;
-  logic [STREAMS-1:0]                                         fifo_sent;
-  logic [STREAMS-1:0]                                         sent_next;
+  logic [STREAMS-1:0][1:0]                                    fifo_sent;
+  logic [STREAMS-1:0][1:0]                                    sent_next;
+  logic [STREAMS-1:0]                                         sent_full;
   logic                                                       lead_paired;
   logic [NIBBLE_COUNT_WIDTH-1:0]                              lead_second_nibbles;
   logic [STREAMS-1:0]                                         chosen;
@@ -381,7 +382,7 @@ module token_selector
           end
           if (position == 1) begin
             if (taken) begin
-              value[slot] = value[slot] + SUM_WIDTH'(taken_second_ready[position] && (sent_next & turn_next) == '0
+              value[slot] = value[slot] + SUM_WIDTH'(taken_second_ready[position] && (sent_full & turn_next) == '0
                                                      ? taken_second_nibbles[position] : '0);
             end else begin
               value[slot] = value[slot] + SUM_WIDTH'(kept_second_ready[position] ? kept_second_nibbles[position] : '0);
@@ -483,7 +484,7 @@ module token_selector
       lead_paired <= 1'b0;
       lead_second_nibbles <= '0;
     end else if (fits[1]) begin
-      lead_paired <= taken_second_ready[1] & ((sent_next & turn_next) == '0);
+      lead_paired <= taken_second_ready[1] & ((sent_full & turn_next) == '0);
       lead_second_nibbles <= taken_second_nibbles[1];
     end else begin
       lead_paired <= kept_second_ready[1];
@@ -679,11 +680,20 @@ module token_selector
   // the sums like one entry, and it never holds a restart. Where it does not
   // fit, the first head goes alone and nothing follows it, since the sums
   // behind it count the pair. The FIFO joins no token into the entry behind
-  // its head while that entry may leave in the pair. A FIFO that is left
-  // holding a sent entry by a pair takes no new pair until it has shifted
-  // it out, which the selector follows in a copy of each FIFO's flag.
+  // its head while that entry may leave in the pair. A FIFO shifts by one
+  // entry a cycle and counts the entries that a pair left in it as sent.
+  // The selector follows each count and pairs no stream whose FIFO would
+  // then hold more than two.
   assign pair_go = lead_paired & fits[0];
-  assign sent_next = (fifo_sent & fifo_pop) | fifo_pop_second;
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      logic [2:0] removed;
+      removed = 3'(fifo_sent[stream]) + 3'(fifo_pop[stream]) + 3'(fifo_pop_second[stream]);
+      sent_next[stream] = removed != '0 ? 2'(removed - 3'd1) : 2'd0;
+      sent_full[stream] = sent_next[stream] == 2'd2;
+    end
+  end
   assign second_guard = lead_paired ? turn : '0;
 
   assign choose = unrotate(take, turn);
