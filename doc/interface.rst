@@ -281,7 +281,7 @@ Only when it has waited 16 cycles is it placed ahead of the heads.
 It then still waits while the first head is a sync with a token too long to share the word with it, and, while any hit is among the heads, until the last head in the order is a hit.
 The count then restarts from the drops seen after it was taken.
 
-What a start, a restart and a flush cost at full rate was measured by the bench (run ``six_hits``, bench ``d5f3562`` on RTL ``85c075a``, the default seed and seeds 1 to 5), with six streams at full rate, each with one ID on a stride of 0x100008:
+What a start, a restart and a flush cost at full rate was measured by the bench (run ``six_hits``, bench ``a4d4b6e`` on RTL ``3b2f542``, the default seed and seeds 1 to 5), with six streams at full rate, each with one ID on a stride of 0x100008:
 
 * the start of the six streams by one ``CTRL`` write drops 2 to 7 headers in all,
 * a sync request drops 2 to 7,
