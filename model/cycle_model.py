@@ -19,6 +19,8 @@ OVERFLOW_BITS = 24
 OVERFLOW_PATIENCE = 16
 # Longest FIFO entry that a token of a stream that is behind may join
 MERGE_BITS = 48
+# Entries that a pair may leave in a FIFO, counted as sent, before the stream takes no new pair
+SENT_LIMIT = 2
 CLOSE = "close"
 
 # Stages 3, 4 and 5 sit between the credit check and the FIFO write
@@ -36,6 +38,8 @@ class CycleConfig:
     merge_bits: int = MERGE_BITS
     credit_bypass: bool = False
     overflow: str = "beside"
+    pair: str = "lead"
+    sent_limit: int = SENT_LIMIT
     selector: str = "window"
     budget: str = "two_words"
     sync_interval: int = 0
@@ -79,6 +83,9 @@ class CycleModel:
         self.pipes = [deque([None] * MIDDLE_STAGES) for _ in range(STREAMS)]
         self.fifos = [deque() for _ in range(STREAMS)]
         self.turn = 0
+        self.lead_paired = False
+        self.sent = [0] * STREAMS
+        self.arriving = [0] * STREAMS
         self.overflow_pointer = 0
         self.overflow_wait = 0
         self.fill = 0
@@ -146,6 +153,24 @@ class CycleModel:
     def heads(self):
         return [self.fifos[stream][0] for stream in self.order() if self.fifos[stream]]
 
+    def sent_after(self, stream):
+        # Shift the FIFO by one entry when any entry leaves it, and keep the rest counted as sent
+        removed = self.sent[stream] + self.arriving[stream]
+        return removed - 1 if removed else 0
+
+    def lead_pair(self):
+        # The stream that leads the order takes its second entry with the head, unless either is a restart
+        stream = self.turn
+        fifo = self.fifos[stream]
+        if self.config.pair != "lead" or self.config.selector != "window" or len(fifo) < 2:
+            return False
+        if fifo[0].restart or fifo[1].restart:
+            return False
+
+        # The pair reaches the FIFO a cycle after the choice and leaves one more sent entry there. A
+        # stream chosen in every cycle keeps its sent entries, so it pairs only while below the limit.
+        return self.sent_after(stream) < self.config.sent_limit
+
     def take_overflow(self, stream):
         token = overflow_token(stream, self.drop_counts[stream])
         self.drop_counts[stream] = 0
@@ -155,8 +180,10 @@ class CycleModel:
     def select_window(self):
         pops = [0] * STREAMS
         overflow = []
+        first = None
         total = 0
         room = self.batch_room()
+        beside = self.config.overflow in ("beside", "beside_fitting")
 
         # Count one overflow token first so that it can't starve. Under the "first" policy it
         # waits when the first head would then not fit, because a sync and a long residual
@@ -164,7 +191,7 @@ class CycleModel:
         # "beside" policy of the RTL counts it first only after OVERFLOW_PATIENCE cycles of waiting.
         stream = self.next_overflow()
         heads = self.heads()
-        due = self.config.overflow == "beside" and self.overflow_wait >= OVERFLOW_PATIENCE
+        due = beside and self.overflow_wait >= OVERFLOW_PATIENCE
         if due:
             # While any hit is among the heads, wait until the last head in the order is one
             hits = [not entry.restart and entry.bits == HIT_BITS for entry in heads[:self.config.lanes]]
@@ -173,40 +200,63 @@ class CycleModel:
             head = heads[0] if heads else None
             if (self.config.overflow == "always" or head is None
                     or head.bits + OVERFLOW_BITS <= (WORD_BITS if head.restart else room)):
-                overflow = [self.take_overflow(stream)]
+                first = stream
                 total = OVERFLOW_BITS
 
         # Take FIFO heads in round-robin order up to the first that does not fit
-        # A batch that holds a sync stays within one word, since the sync starts a word.
+        # A batch that holds a sync stays within one word, since the sync starts a word. The
+        # lead pair counts as one entry of its combined length.
         synced = []
         others = []
         taken = 0
-        for stream in self.order():
-            if not self.fifos[stream]:
+        waiting = False
+        alone = False
+        for position, stream in enumerate(self.order()):
+            fifo = self.fifos[stream]
+            if not fifo:
                 continue
-            entry = self.fifos[stream][0]
             if taken == self.config.lanes:
+                waiting = True
                 break
-            limit = WORD_BITS if synced or entry.restart else room
-            if total + entry.bits > limit or (entry.restart and synced):
-                break
-            self.fifos[stream].popleft()
-            pops[stream] = 1
-            (synced if entry.restart else others).extend(entry.tokens())
-            taken += 1
-            total += entry.bits
+            entries = [fifo[0], fifo[1]] if position == 0 and self.lead_paired else [fifo[0]]
+            bits = sum(entry.bits for entry in entries)
+            restart = entries[0].restart
+            limit = WORD_BITS if synced or restart else room
+            if total + bits > limit or (restart and synced):
+                if len(entries) == 1:
+                    waiting = True
+                    break
 
-        # Under the "last" policy an overflow token takes only the room left, and under the
-        # "beside" policy too, since every head that fits then also fits beside it
+                # Send the head alone, without the overflow token, and nothing behind it
+                entries = entries[:1]
+                alone = True
+                first = None
+                total = 0
+            for entry in entries:
+                fifo.popleft()
+                (synced if entry.restart else others).extend(entry.tokens())
+                total += entry.bits
+            pops[stream] = len(entries)
+            taken += 1
+            if alone:
+                break
+        if first is not None:
+            overflow = [self.take_overflow(first)]
+
+        # Under the "last" policy an overflow token takes only the room left. Under the "beside"
+        # policy it goes only when every head was taken and still fits beside it, so that it
+        # never takes the room in which a stream that is behind catches up. The
+        # "beside_fitting" policy lets it go while a head waits.
         stream = self.next_overflow()
         limit = WORD_BITS if synced else room
-        if self.config.overflow == "last" and stream is not None and total + OVERFLOW_BITS <= limit:
-            if taken < self.config.lanes:
-                overflow = [self.take_overflow(stream)]
-        if self.config.overflow == "beside" and stream is not None and not overflow:
-            if total + OVERFLOW_BITS <= limit:
-                overflow = [self.take_overflow(stream)]
-        if self.config.overflow == "beside":
+        fitting = stream is not None and not overflow and not alone and total + OVERFLOW_BITS <= limit
+        if self.config.overflow == "last" and fitting and taken < self.config.lanes:
+            overflow = [self.take_overflow(stream)]
+        if self.config.overflow == "beside" and fitting and not waiting:
+            overflow = [self.take_overflow(stream)]
+        if self.config.overflow == "beside_fitting" and fitting:
+            overflow = [self.take_overflow(stream)]
+        if beside:
             self.overflow_wait = 0 if overflow or self.next_overflow() is None else self.overflow_wait + 1
 
         # Put the sync first so that it can start a word
@@ -373,10 +423,20 @@ class CycleModel:
             self.count_word(enables, requests)
         self.placed = self.selected
         unchosen = [len(fifo) for fifo in self.fifos]
+        lead = self.turn
+        self.lead_paired = self.lead_pair()
         self.selected, pops = self.select()
 
         # Start the order one stream later every cycle, whatever was taken
         self.turn = (self.turn + 1) % STREAMS
+
+        # Update the sent counts with the pops that reach the FIFOs in this cycle
+        for stream in range(STREAMS):
+            self.sent[stream] = self.sent_after(stream)
+            if self.sent[stream] + pops[stream] - 1 > self.config.sent_limit:
+                raise AssertionError("cycle %d: stream %d FIFO would hold more than %d sent entries" %
+                                     (cycle, stream, self.config.sent_limit))
+        self.arriving = list(pops)
 
         # Stages 2 to 5
         accepted = 0
@@ -390,9 +450,11 @@ class CycleModel:
             joined = 0
             if written is not None:
                 # A token of a stream that is behind joins the tail entry, and its credit returns
+                # The entry behind the lead head stays whole, because it may leave in the pair.
                 fifo = self.fifos[stream]
                 tail = fifo[-1] if fifo else None
-                if (unchosen[stream] >= 2 and not written.restart and tail is not None and not tail.restart
+                behind = 3 if stream == lead and self.lead_paired else 2
+                if (unchosen[stream] >= behind and not written.restart and tail is not None and not tail.restart
                         and tail.bits + written.bits <= self.config.merge_bits):
                     tail.joined.append(written.token)
                     joined = 1
@@ -474,14 +536,18 @@ def long_token_workload(cycles):
         yield headers, enables
 
 
-def mixed_workload(lengths, cycles):
+def mixed_workload(lengths, cycles, starts=None):
     # Each stream sends hits on a stride of 0x100008 (a length of 3 nibbles), or residual tokens
     # of its length from two deltas of length - 7 nibbles in turn, all at full rate from one enable
+    # unless starts holds a later first cycle for a stream
+    starts = starts or {}
     enables = [stream in lengths for stream in range(STREAMS)]
     addresses = {stream: (8 + stream) << 36 for stream in lengths}
     for cycle in range(cycles):
         headers = {}
         for stream, length in lengths.items():
+            if cycle < starts.get(stream, 0):
+                continue
             if length == HIT_BITS // 4:
                 addresses[stream] += 0x100008
             else:
@@ -542,19 +608,28 @@ def full_rate_case(fifo_depth=6, lanes=6, selector="window", credit_bypass=False
     }
 
 
-def mixed_case(lengths=None, fifo_depth=8, merge_bits=MERGE_BITS, budget=CycleConfig.budget, phase=0):
+def window_latency(model, first, last):
+    return max(latency for capture, latency in model.latencies if first <= capture < last)
+
+
+def mixed_case(lengths=None, fifo_depth=8, merge_bits=MERGE_BITS, budget=CycleConfig.budget, phase=0,
+               pair=CycleConfig.pair, overflow=CycleConfig.overflow, sync_request=None, starts=None):
     lengths = lengths or {**FIVE_HITS, 5: 11}
-    config = CycleConfig(fifo_depth=fifo_depth, merge_bits=merge_bits, budget=budget)
+    config = CycleConfig(fifo_depth=fifo_depth, merge_bits=merge_bits, budget=budget, pair=pair, overflow=overflow)
     model = CycleModel(config)
 
     # Enable after phase idle cycles, to start the order at another stream
     for _ in range(phase):
         model.step({}, [False] * STREAMS)
-    run(model, mixed_workload(lengths, 8000))
+    for cycle, (headers, enables) in enumerate(mixed_workload(lengths, 8000, starts)):
+        model.step(headers, enables, syncreq=cycle == sync_request)
+    model.drain()
     return {
         "nibbles": sum(lengths.values()),
         "window_3000": model.headers_between(phase + 3000, phase + 4000),
         "window_7000": model.headers_between(phase + 7000, phase + 8000),
+        "latency_3000": window_latency(model, phase + 3000, phase + 4000),
+        "latency_7000": window_latency(model, phase + 7000, phase + 8000),
         "drops": sum(model.drops),
         "latency_max": max(latency for capture, latency in model.latencies),
         "max_residue": model.max_residue,

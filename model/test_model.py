@@ -11,8 +11,8 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cycle_model import (  # noqa: E402
-    BENCH_MIXES, FOUR_HITS_8_9, ONE_HIT_12_13, WORD_BITS, CycleConfig, CycleModel, full_rate_case,
-    long_token_case, mix_label, mixed_case, residue_case, single_stream_case,
+    BENCH_MIXES, FIVE_HITS, FOUR_HITS_8_9, ONE_HIT_12_13, SENT_LIMIT, WORD_BITS, CycleConfig, CycleModel,
+    full_rate_case, long_token_case, mix_label, mixed_case, mixed_workload, residue_case, single_stream_case,
 )
 from trace_decoder import DecodeError, TraceDecoder, compare, decode, starts_with_sync  # noqa: E402
 from trace_model import (  # noqa: E402
@@ -25,6 +25,10 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 CASE_WORDS = os.path.join(CASES, "model_trace.words")
 CASE_HEADERS = os.path.join(CASES, "model_trace.headers")
 CASE_CORRUPT = os.path.join(CASES, "model_trace_corrupt.words")
+
+# Selector rules before the lead pair, and the sync request between the two windows of a mix
+EARLIER_RULES = {"pair": "none", "overflow": "beside_fitting"}
+SYNC_REQUEST = 4500
 
 TESTS = []
 
@@ -422,10 +426,107 @@ def two_word_batches():
         check_equal(result["window_3000"], 3000, "order from stream %d, headers from 3000 cycles" % phase)
         check_equal(result["window_7000"], 3000, "order from stream %d, headers from 7000 cycles" % phase)
 
-    # One-word batches lose what the bench measured on the RTL of fdb3db2
-    result = mixed_case(ONE_HIT_12_13, budget="one_word")
+    # One-word batches lose what the bench measured on the RTL of fdb3db2, which had no lead pair
+    result = mixed_case(ONE_HIT_12_13, budget="one_word", **EARLIER_RULES)
     print("  same with one-word batches: %d and %d headers/kcycle" % (result["window_3000"], result["window_7000"]))
     check_equal(3000 - result["window_7000"], 775, "one-word batches, headers dropped from 7000 cycles")
+
+
+@test
+def stream_behind_catches_up():
+    # Stream 5 starts its 11-nibble residuals after its restart went alone, so it is not behind
+    # before the sync request. The restart of the sync request puts it behind, and tokens that long
+    # never join, so only the lead pair brings it back.
+    # Every phase of the order gives the same latency here, so half of them are run to save time
+    lengths = {**FIVE_HITS, 5: 11}
+    starts = {5: 200}
+    for phase in range(0, STREAMS, 2):
+        result = mixed_case(lengths, phase=phase, sync_request=SYNC_REQUEST, starts=starts)
+        print("  %s, order from stream %d at the enable: latency up to %d before the sync request and %d "
+              "long after it, %d and %d headers/kcycle" %
+              (mix_label(lengths), phase, result["latency_3000"], result["latency_7000"], result["window_3000"],
+               result["window_7000"]))
+        check(result["latency_3000"] <= 12, "order from stream %d, latency above 12 cycles" % phase)
+        check(result["latency_7000"] <= result["latency_3000"],
+              "order from stream %d, tokens later after the sync request" % phase)
+        check_equal(result["window_3000"], 6000, "order from stream %d, headers from 3000 cycles" % phase)
+        check_equal(result["window_7000"], 6000, "order from stream %d, headers from 7000 cycles" % phase)
+
+    # Without the pair the stream stays one entry behind
+    result = mixed_case(lengths, sync_request=SYNC_REQUEST, starts=starts, **EARLIER_RULES)
+    print("  same without the lead pair and with the overflow token beside waiting heads: latency up to %d "
+          "before and %d after" % (result["latency_3000"], result["latency_7000"]))
+    check(result["latency_7000"] > result["latency_3000"], "earlier rules catch up")
+
+
+@test
+def full_words_after_restarts():
+    # At 32 nibbles a cycle a drop turns the hit stream's next header into a 13-nibble residual.
+    # The overflow token that reports the drop must leave the room in which the streams catch up.
+    lengths = {7: 3, 5: 13, 6: 16}
+    for phase in range(STREAMS):
+        result = mixed_case(lengths, phase=phase, sync_request=SYNC_REQUEST)
+        print("  %s, order from stream %d at the enable: %d headers/kcycle from 3000 cycles, %d from 7000 "
+              "after a sync request, %d drops" %
+              (mix_label(lengths), phase, result["window_3000"], result["window_7000"], result["drops"]))
+        check_equal(result["window_3000"], 3000, "order from stream %d, headers from 3000 cycles" % phase)
+        check_equal(result["window_7000"], 3000, "order from stream %d, headers from 7000 cycles" % phase)
+
+    # The earlier rules keep dropping after the sync request
+    result = mixed_case(lengths, sync_request=SYNC_REQUEST, **EARLIER_RULES)
+    print("  same without the lead pair and with the overflow token beside waiting heads: %d and %d "
+          "headers/kcycle" % (result["window_3000"], result["window_7000"]))
+    check(result["window_7000"] < 3000, "earlier rules drop no header")
+
+
+def depths_after_enable(lengths, phase, sent_limit, cycles=2000):
+    # Record each stream's unchosen entries at every choice
+    model = CycleModel(CycleConfig(sent_limit=sent_limit))
+    for _ in range(phase):
+        model.step({}, [False] * STREAMS)
+    depths = {stream: [] for stream in lengths}
+    for headers, enables in mixed_workload(lengths, cycles):
+        for stream in lengths:
+            depths[stream].append(len(model.fifos[stream]))
+        model.step(headers, enables)
+    return model, depths
+
+
+def caught_up(depths):
+    # At full rate one entry waits at each choice, the one written in the cycle before
+    late = [cycle for cycle, depth in enumerate(depths) if depth > 1]
+    return late[-1] + 1 if late else 0
+
+
+@test
+def two_entries_behind():
+    # At the enable every first entry carries a restart, and a batch takes one restart within one word,
+    # so both residual streams fall two entries behind without a drop. Their tokens never join, so
+    # each needs two pairs, and a stream chosen in every cycle keeps both pairs' entries as sent.
+    lengths = ONE_HIT_12_13
+    residuals = (5, 6)
+    for phase in (1, 2):
+        model, depths = depths_after_enable(lengths, phase, SENT_LIMIT)
+        cycles = [caught_up(depths[stream]) for stream in residuals]
+        print("  %s, order from stream %d at the enable: streams %s up to %s entries behind, caught up after %s "
+              "cycles, %s sent entries held, %d drops" %
+              (mix_label(lengths), phase, " and ".join(map(str, residuals)),
+               " and ".join(str(max(depths[stream]) - 1) for stream in residuals),
+               " and ".join(map(str, cycles)), " and ".join(str(model.sent[stream]) for stream in residuals),
+               sum(model.drops)))
+        check_equal(sum(model.drops), 0, "order from stream %d, drops" % phase)
+        for stream, cycle in zip(residuals, cycles):
+            check_equal(max(depths[stream]) - 1, 2, "order from stream %d, entries behind of stream %d" %
+                        (phase, stream))
+            check(cycle <= 40, "order from stream %d, stream %d still behind after %d cycles" % (phase, stream, cycle))
+            check_equal(model.sent[stream], 2, "order from stream %d, sent entries of stream %d" % (phase, stream))
+
+        # One sent entry leaves a stream behind for good
+        model, depths = depths_after_enable(lengths, phase, 1)
+        behind = [stream for stream in residuals if max(depths[stream][1000:]) > 1]
+        print("  same with one sent entry: %s behind from 1000 cycles on, %d drops" %
+              (" and ".join(map(str, behind)) or "no stream", sum(model.drops)))
+        check(behind, "order from stream %d, one sent entry catches up" % phase)
 
 
 @test
