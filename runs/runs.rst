@@ -250,3 +250,13 @@ A record of each run that decided something is beside this table.
      - not run
      - not read
      - not read
+   * - r23
+     - ``3b2f542`` (lead pair, overflow token's room), ``make signoff`` from a clean clone
+     - clock tree stage, stopped in its setup repair at -217.2 ps (record ``r23_pair.rst``)
+     - -209.1 (placement, SS)
+     - -8,477 (placement)
+     - -6.0 (placement)
+     - not run
+     - not run
+     - 143,769 synthesized; 148,876 placed
+     - 22,750 (synthesis)
