@@ -74,10 +74,12 @@ The placement's ten worst paths all end at ``u_selector.group_sum``, and the wor
    Startpoint: u_selector.lead_paired$_SDFF_PP0_
 
 On the synthesized netlist without wires the selector's worst path reaches ``group_sum[31]`` in 1,087.5 ps (+45.1 ps), against 905.2 ps (+227.4 ps) in run r22, so the pair adds about 180 ps of logic to the choice loop.
-About 600 ps of the path lie before an adder (XNOR and MAJ cells) that feeds the group sum's final select, although the group sums are meant to be formed before the choice and only selected by it.
 
 What failed or was not checked
 ------------------------------
 
 * The clock tree stage, global route, detailed route, the post-route repair, the final database, the sign-off of both databases, the 880 MHz round, the ``shift`` timing on the SE-pin constraints and the power were not run for this RTL.
-* The cause of the 180 ps is not yet found in the netlist.
+* The synthesized netlists were read with OpenSTA, without wires.
+  The 180 ps lie on the join decision of each FIFO: the guard of the entry behind the lead head and the sent count now choose the occupancy bit that decides a join, and the join feeds the written length, the selector's copy of the FIFO and the group sums.
+  With the guard taken from a copy of the turn instead of the pair flag (not committed) the selector's worst path at synthesis is 1,045.9 ps (+86.4 ps), 41.6 ps shorter; the next step registers the three candidate occupancy bits in each FIFO, so that the pops only pick one of them, and was not synthesized.
+  The synthesis of ``3b2f542`` with ``-noshare`` gave the same netlist (143,769 cells, the same path), so resource sharing is not the cause.

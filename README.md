@@ -95,7 +95,7 @@ Met on run r18's 850 MHz database (RTL `90efeb1`, flow `262bbee`), toward releas
 
 Open for release 1.2:
 
-* Neither database of the present RTL (`3b2f542`) is built, so nothing in the table below is known of it. Its release run, run r23 ([record](runs/r23_pair.rst)), synthesized 143,769 cells and placed 148,876, but setup after placement is -209.1 ps at SS on the selector's group sums, starting at the pair flag `lead_paired`, and the clock tree stage's repair stayed at -217.2 ps, so the run was stopped; the pair adds about 180 ps of logic to the choice loop on the synthesized netlist, and the choice loop must be restructured before the release run can continue. Run r22 ([record](runs/r22_two_word_batch.rst)) built the RTL of `93dd9c6`, before the pair, stage by stage through global route: setup +40.1 ps after placement and +2.6 ps at SS after the global route, where the predictor loop of streams 7 and 4 is the worst path, hold +11.9 ps at SS and +3.4 ps at FF, no overflow, and no tree pin over 60 ps; its detailed route, stopped in the first pass, already held 42.6 GB of the machine's 47 GB. The detailed route, the release run, its 880 MHz round, the sign-off of both databases, the `shift` figures on the SE-pin constraints and the power are still to come. At these stage times the release run takes longer than six hours, and `make signoff` keeps every stage that passed, so a stopped run resumes.
+* Neither database of the present RTL (`3b2f542`) is built, so nothing in the table below is known of it. Its release run, run r23 ([record](runs/r23_pair.rst)), synthesized 143,769 cells and placed 148,876, but setup after placement is -209.1 ps at SS on the selector's group sums, starting at the pair flag `lead_paired`, and the clock tree stage's repair stayed at -217.2 ps, so the run was stopped; on the synthesized netlist the pair adds about 180 ps to the path from each FIFO's join decision through the selector's copy to the group sums, which must be shortened before the release run can continue. Run r22 ([record](runs/r22_two_word_batch.rst)) built the RTL of `93dd9c6`, before the pair, stage by stage through global route: setup +40.1 ps after placement and +2.6 ps at SS after the global route, where the predictor loop of streams 7 and 4 is the worst path, hold +11.9 ps at SS and +3.4 ps at FF, no overflow, and no tree pin over 60 ps; its detailed route, stopped in the first pass, already held 42.6 GB of the machine's 47 GB. The detailed route, the release run, its 880 MHz round, the sign-off of both databases, the `shift` figures on the SE-pin constraints and the power are still to come. At these stage times the release run takes longer than six hours, and `make signoff` keeps every stage that passed, so a stopped run resumes.
 * After placement the eight FIFO entries and the join take 34,556 cells and 5,056 um2 (run r22; six entries in run r20: 19,116 and 3,159 um2), and the packer with its 256-bit batch 23,739 cells and 2,547 um2. After synthesis the packer takes 24,161 cells against 11,625 with one-word batches (variant `r21b`), and the whole block 130,082 cells against 99,843 in run r20.
 * Two mutants survive the bench on the present RTL (`make function`, commit `3b2f542`): 29 of 30 and 19 of 20 are caught. Survivor 28 (`rtl/token_selector.sv:450`) is the reset mutant of earlier releases. Survivor 104 (`rtl/token_selector.sv:604`) takes away the due overflow token's wait for a hit among the heads, and no bench run shows a difference: in about 2,900 probe runs of eleven kinds of traffic on the RTL of `83fd2e2`, which had no pair, the wait acted only at 32 nibbles a cycle or more and then only moved 1 to 3 of the start's drops between streams, and once (33 nibbles a cycle on five streams) about 28 drops a kilocycle from one stream to another, a figure that one placement of the streams reverses, so the bench judges none of them.
 * The post-route clock trim now limits each delay cell by the setup slack that its registers launch, and the hold repair after it keeps the setup margin: on run r20's routed database (RTL `f30bc0d`) the repair's estimate reads setup +22.2 ps at SS after the repair, where the trim of `f2f90ac` left +3.5 ps, with 279 leaf buffers delayed against 760 (trial trim1, [record](runs/repair_trials.rst)). The route after it and the clock tree check on its extraction were not run, so the routed skew of the new trim is not known.
