@@ -53,8 +53,7 @@ module token_selector
   localparam int LONG_NIBBLES = WORD_NIBBLES - OVERFLOW_NIBBLES - SYNC_NIBBLES;
   localparam int GROUP_SIZE = 4;
   localparam int GROUPS = STREAMS / GROUP_SIZE;
-  localparam int PATTERNS = GROUP_SIZE + 2;
-  localparam int ALONE = GROUP_SIZE + 1;
+  localparam int PATTERNS = GROUP_SIZE + 1;
 
   // Rotate a stream vector so that position k holds stream first + k
   function automatic logic [STREAMS-1:0] rotate(logic [STREAMS-1:0] value, logic [STREAMS-1:0] first);
@@ -83,15 +82,11 @@ module token_selector
   // Tell whether a pattern takes a slot of a group
   // Slot i of group g is position 4g + i + 1 of this cycle. Pattern p takes
   // the first p of these positions in order, and in the last group position
-  // 0 comes first, because it leads the order. The last pattern takes
-  // position 0 alone, without the pair that it could not fit.
+  // 0 comes first, because it leads the order.
   function automatic logic pattern_takes(int group, int pattern, int slot);
     int position;
     int lead;
     position = (GROUP_SIZE * group + slot + 1) % STREAMS;
-    if (pattern == ALONE) begin
-      pattern = 1;
-    end
     lead = (GROUP_SIZE * group + GROUP_SIZE) % STREAMS == 0 ? 1 : 0;
     if (position == 0) begin
       return pattern >= 1;
@@ -174,7 +169,8 @@ module token_selector
   logic [STREAMS-1:0]                                         take;
   logic [STREAMS-1:0]                                         choose;
   logic                                                       pair_go;
-  logic                                                       lead_alone;
+  logic                                                       pair_cut;
+  logic                                                       lead_single;
   logic [STREAMS-1:0][1:0]                                    fifo_sent;
   logic [STREAMS-1:0][1:0]                                    sent_next;
   logic [STREAMS-1:0]                                         sent_full;
@@ -183,6 +179,7 @@ module token_selector
   logic [STREAMS-1:0]                                         chosen;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         copy_valid;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         copy_restart;
+  logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         copy_joined;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] copy_nibbles;
   logic [STREAMS-1:0]                                         write_order;
   logic [STREAMS-1:0]                                         merge_order;
@@ -243,7 +240,9 @@ module token_selector
   // stay within what Icarus elaborates. The kept row is the copy after the
   // write alone, the taken row the copy after the write and a pop, and the
   // paired row the copy after the write and a pop of two, which only the
-  // first position uses.
+  // first position uses. A joined flag marks each entry that holds joined
+  // tokens, and a stream is behind where its next head is joined or has an
+  // entry behind it.
   logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         kept_valid;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         kept_restart;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] kept_nibbles;
@@ -261,6 +260,12 @@ module token_selector
   logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         paired_valid;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         paired_restart;
   logic [STREAMS-1:0][FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] paired_nibbles;
+  logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         kept_joined;
+  logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         taken_joined;
+  logic [STREAMS-1:0][FIFO_DEPTH-1:0]                         paired_joined;
+  logic [STREAMS-1:0]                                         kept_behind;
+  logic [STREAMS-1:0]                                         taken_behind;
+  logic [STREAMS-1:0]                                         paired_behind;
   logic [STREAMS-1:0]                                         paired_head_valid;
   logic [STREAMS-1:0]                                         paired_head_restart;
   logic [STREAMS-1:0]                                         paired_head_long;
@@ -274,7 +279,11 @@ module token_selector
     for (int position = 0; position < STREAMS; position++) begin
       logic [FIFO_DEPTH-1:0]                         valid_row;
       logic [FIFO_DEPTH-1:0]                         restart_row;
+      logic [FIFO_DEPTH-1:0]                         joined_row;
       logic [FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] nibbles_row;
+      logic [FIFO_DEPTH-1:0]                         joined_hold;
+      logic [FIFO_DEPTH-1:0]                         joined_shift;
+      logic [FIFO_DEPTH-1:0]                         joined_pair;
       logic [FIFO_DEPTH-1:0]                         tail_row;
       logic [FIFO_DEPTH-1:0]                         restart_hold;
       logic [FIFO_DEPTH-1:0][NIBBLE_COUNT_WIDTH-1:0] nibbles_hold;
@@ -292,6 +301,7 @@ module token_selector
       logic [FIFO_DEPTH-1:0]                         slot_pair;
       valid_row = copy_valid[position];
       restart_row = copy_restart[position];
+      joined_row = copy_joined[position];
       nibbles_row = copy_nibbles[position];
       tail_row = valid_row & ~(valid_row >> 1);
       shifted = valid_row >> 1;
@@ -304,12 +314,16 @@ module token_selector
                 | {FIFO_DEPTH{merge_order[position]}} & (tail_row >> 2);
       for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
         logic                          restart_above;
+        logic                          joined_above;
+        logic                          joined_two_above;
         logic [NIBBLE_COUNT_WIDTH-1:0] nibbles_above;
         logic                          restart_two_above;
         logic [NIBBLE_COUNT_WIDTH-1:0] nibbles_two_above;
         restart_above = slot < FIFO_DEPTH - 1 ? restart_row[(slot + 1) % FIFO_DEPTH] : 1'b0;
         nibbles_above = slot < FIFO_DEPTH - 1 ? nibbles_row[(slot + 1) % FIFO_DEPTH] : '0;
         restart_two_above = slot < FIFO_DEPTH - 2 ? restart_row[(slot + 2) % FIFO_DEPTH] : 1'b0;
+        joined_above = slot < FIFO_DEPTH - 1 ? joined_row[(slot + 1) % FIFO_DEPTH] : 1'b0;
+        joined_two_above = slot < FIFO_DEPTH - 2 ? joined_row[(slot + 2) % FIFO_DEPTH] : 1'b0;
         nibbles_two_above = slot < FIFO_DEPTH - 2 ? nibbles_row[(slot + 2) % FIFO_DEPTH] : '0;
         restart_hold[slot] = slot_hold[slot] ? write_restart_order[position] : restart_row[slot];
         nibbles_hold[slot] = slot_hold[slot] ? write_nibbles_order[position] : nibbles_row[slot];
@@ -317,6 +331,9 @@ module token_selector
         nibbles_shift[slot] = slot_shift[slot] ? write_nibbles_order[position] : nibbles_above;
         restart_pair[slot] = slot_pair[slot] ? write_restart_order[position] : restart_two_above;
         nibbles_pair[slot] = slot_pair[slot] ? write_nibbles_order[position] : nibbles_two_above;
+        joined_hold[slot] = slot_hold[slot] ? merge_order[position] : joined_row[slot];
+        joined_shift[slot] = slot_shift[slot] ? merge_order[position] : joined_above;
+        joined_pair[slot] = slot_pair[slot] ? merge_order[position] : joined_two_above;
       end
       valid_hold = valid_row | slot_hold;
       valid_shift = shifted | slot_shift;
@@ -330,6 +347,12 @@ module token_selector
       paired_valid[position] = valid_pair;
       paired_restart[position] = restart_pair;
       paired_nibbles[position] = nibbles_pair;
+      kept_joined[position] = joined_hold;
+      taken_joined[position] = joined_shift;
+      paired_joined[position] = joined_pair;
+      kept_behind[position] = valid_hold[1] | (valid_hold[0] & joined_hold[0]);
+      taken_behind[position] = valid_shift[1] | (valid_shift[0] & joined_shift[0]);
+      paired_behind[position] = valid_pair[1] | (valid_pair[0] & joined_pair[0]);
 
       // Form the next head for both outcomes
       kept_head_valid[position] = valid_hold[0];
@@ -360,7 +383,10 @@ module token_selector
   // the loop, and the choice only selects one of them. The second group wraps
   // to position 0, which is taken whenever any of its other positions is.
   // The next first position counts its pair, and position 0 leaves the row
-  // of its pair when it takes one. A stream whose FIFO would hold two sent
+  // of its pair when it takes one. The sums are also formed with position 0
+  // taking its head without the pair, since the pair yields to a stream that
+  // is behind, and the pair's outcome only selects between them at the
+  // register. A stream whose FIFO would hold two sent
   // entries takes no pair, so the first group's sums are also formed without
   // the second entry, and that flag, which comes from the pops, only selects
   // between them at the register.
@@ -370,6 +396,10 @@ module token_selector
   logic [GROUPS-1:0][PATTERNS-1:0][GROUP_SIZE-1:0][COUNT_WIDTH-1:0] pattern_count;
   logic [GROUPS-1:0][PATTERNS-1:0][GROUP_SIZE-1:0]                  pattern_restart;
   logic [GROUPS-1:0][PATTERNS-1:0][GROUP_SIZE-1:0]                  pattern_double;
+  logic [GROUPS-1:0][PATTERNS-1:0][GROUP_SIZE-1:0][SUM_WIDTH-1:0]   single_sum;
+  logic [GROUPS-1:0][PATTERNS-1:0][GROUP_SIZE-1:0][COUNT_WIDTH-1:0] single_count;
+  logic [GROUPS-1:0][PATTERNS-1:0][GROUP_SIZE-1:0]                  single_restart;
+  logic [GROUPS-1:0][PATTERNS-1:0][GROUP_SIZE-1:0]                  single_double;
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
@@ -378,7 +408,14 @@ module token_selector
         logic [GROUP_SIZE-1:0][SUM_WIDTH-1:0]   value_blocked;
         logic [GROUP_SIZE-1:0][COUNT_WIDTH-1:0] count;
         logic [GROUP_SIZE-1:0]                  restart;
+        logic [GROUP_SIZE-1:0][SUM_WIDTH-1:0]   value_single;
+        logic [GROUP_SIZE-1:0][COUNT_WIDTH-1:0] count_single;
+        logic [GROUP_SIZE-1:0]                  restart_single;
         logic [GROUP_SIZE-1:0][SUM_WIDTH-1:0]   sum;
+        logic [GROUP_SIZE-1:0][SUM_WIDTH-1:0]   sum_single;
+        logic [GROUP_SIZE-1:0][COUNT_WIDTH-1:0] heads_single;
+        logic [GROUP_SIZE-1:0]                  single_seen;
+        logic [GROUP_SIZE-1:0]                  single_twice;
         logic [GROUP_SIZE-1:0][SUM_WIDTH-1:0]   sum_blocked;
         logic [GROUP_SIZE-1:0][COUNT_WIDTH-1:0] heads;
         logic [GROUP_SIZE-1:0]                  restart_seen;
@@ -390,7 +427,7 @@ module token_selector
           logic taken;
           position = (GROUP_SIZE * group + slot + 1) % STREAMS;
           taken = pattern_takes(group, pattern, slot);
-          if (position == 0 && taken && lead_paired && pattern != ALONE) begin
+          if (position == 0 && taken && lead_paired) begin
             value[slot] = SUM_WIDTH'(paired_head_nibbles[position]);
             count[slot] = COUNT_WIDTH'(paired_head_valid[position]);
             restart[slot] = paired_head_restart[position];
@@ -402,6 +439,15 @@ module token_selector
             value[slot] = SUM_WIDTH'(kept_head_nibbles[position]);
             count[slot] = COUNT_WIDTH'(kept_head_valid[position]);
             restart[slot] = kept_head_restart[position];
+          end
+          if (position == 0 && taken) begin
+            value_single[slot] = SUM_WIDTH'(taken_head_nibbles[position]);
+            count_single[slot] = COUNT_WIDTH'(taken_head_valid[position]);
+            restart_single[slot] = taken_head_restart[position];
+          end else begin
+            value_single[slot] = value[slot];
+            count_single[slot] = count[slot];
+            restart_single[slot] = restart[slot];
           end
           value_blocked[slot] = value[slot];
           if (position == 1) begin
@@ -421,6 +467,14 @@ module token_selector
         sum_blocked[1] = value_blocked[0] + value_blocked[1];
         sum_blocked[2] = sum_blocked[1] + value_blocked[2];
         sum_blocked[3] = sum_blocked[1] + (value_blocked[2] + value_blocked[3]);
+        sum_single[0] = value_single[0];
+        sum_single[1] = value_single[0] + value_single[1];
+        sum_single[2] = sum_single[1] + value_single[2];
+        sum_single[3] = sum_single[1] + (value_single[2] + value_single[3]);
+        heads_single[0] = count_single[0];
+        heads_single[1] = count_single[0] + count_single[1];
+        heads_single[2] = heads_single[1] + count_single[2];
+        heads_single[3] = heads_single[1] + (count_single[2] + count_single[3]);
         heads[0] = count[0];
         heads[1] = count[0] + count[1];
         heads[2] = heads[1] + count[2];
@@ -433,11 +487,23 @@ module token_selector
           restart_seen[slot] = seen;
           restart_twice[slot] = twice;
         end
+        seen = 1'b0;
+        twice = 1'b0;
+        for (int slot = 0; slot < GROUP_SIZE; slot++) begin
+          twice = twice | (seen & restart_single[slot]);
+          seen = seen | restart_single[slot];
+          single_seen[slot] = seen;
+          single_twice[slot] = twice;
+        end
         pattern_sum[group][pattern] = sum;
         pattern_sum_blocked[group][pattern] = sum_blocked;
         pattern_count[group][pattern] = heads;
         pattern_restart[group][pattern] = restart_seen;
         pattern_double[group][pattern] = restart_twice;
+        single_sum[group][pattern] = sum_single;
+        single_count[group][pattern] = heads_single;
+        single_restart[group][pattern] = single_seen;
+        single_double[group][pattern] = single_twice;
       end
     end
   end
@@ -448,6 +514,7 @@ module token_selector
   logic [STREAMS-1:0]                                    order_valid;
   logic [STREAMS-1:0]                                    order_restart;
   logic [STREAMS-1:0]                                    order_long;
+  logic [STREAMS-1:0]                                    order_behind;
   logic [NIBBLE_COUNT_WIDTH-1:0]                         order_nibbles [STREAMS];
   logic [GROUPS-1:0][GROUP_SIZE-1:0][SUM_WIDTH-1:0]      group_sum;
   logic [GROUPS-1:0][GROUP_SIZE-1:0][COUNT_WIDTH-1:0]    group_count;
@@ -465,10 +532,6 @@ module token_selector
           pattern_select[group][pattern] = 1'b1;
         end
       end
-      if (group == GROUPS - 1 && lead_alone) begin
-        pattern_select[group] = '0;
-        pattern_select[group][ALONE] = 1'b1;
-      end
     end
   end
 
@@ -481,32 +544,38 @@ module token_selector
         order_valid[position] <= 1'b0;
         order_restart[position] <= 1'b0;
         order_long[position] <= 1'b0;
+        order_behind[position] <= 1'b0;
         order_nibbles[position] <= '0;
       end else if (next == 0 && pair_go) begin
         copy_valid[position] <= paired_valid[next];
         order_valid[position] <= paired_head_valid[next];
         order_restart[position] <= paired_head_restart[next];
         order_long[position] <= paired_head_long[next];
+        order_behind[position] <= paired_behind[next];
         order_nibbles[position] <= paired_head_nibbles[next];
-      end else if (fits[next] || (next == 0 && lead_alone)) begin
+      end else if (fits[next]) begin
         copy_valid[position] <= taken_valid[next];
         order_valid[position] <= taken_head_valid[next];
         order_restart[position] <= taken_head_restart[next];
         order_long[position] <= taken_head_long[next];
+        order_behind[position] <= taken_behind[next];
         order_nibbles[position] <= taken_head_nibbles[next];
       end else begin
         copy_valid[position] <= kept_valid[next];
         order_valid[position] <= kept_head_valid[next];
         order_restart[position] <= kept_head_restart[next];
         order_long[position] <= kept_head_long[next];
+        order_behind[position] <= kept_behind[next];
         order_nibbles[position] <= kept_head_nibbles[next];
       end
       if (next == 0 && pair_go) begin
         copy_restart[position] <= paired_restart[next];
+        copy_joined[position] <= paired_joined[next];
         copy_nibbles[position] <= paired_nibbles[next];
       end else begin
-        copy_restart[position] <= fits[next] || (next == 0 && lead_alone) ? taken_restart[next] : kept_restart[next];
-        copy_nibbles[position] <= fits[next] || (next == 0 && lead_alone) ? taken_nibbles[next] : kept_nibbles[next];
+        copy_restart[position] <= fits[next] ? taken_restart[next] : kept_restart[next];
+        copy_joined[position] <= fits[next] ? taken_joined[next] : kept_joined[next];
+        copy_nibbles[position] <= fits[next] ? taken_nibbles[next] : kept_nibbles[next];
       end
     end
     if (rst) begin
@@ -533,12 +602,13 @@ module token_selector
         group_restart[group] <= '0;
         group_double[group] <= '0;
         for (int pattern = 0; pattern < PATTERNS; pattern++) begin
-          if (select[pattern] && lead_blocked) begin
-            group_sum[group] <= pattern_sum_blocked[group][pattern];
+          if (select[pattern] && group == GROUPS - 1 && !pair_go) begin
+            group_sum[group] <= single_sum[group][pattern];
+            group_count[group] <= single_count[group][pattern];
+            group_restart[group] <= single_restart[group][pattern];
+            group_double[group] <= single_double[group][pattern];
           end else if (select[pattern]) begin
-            group_sum[group] <= pattern_sum[group][pattern];
-          end
-          if (select[pattern]) begin
+            group_sum[group] <= lead_blocked ? pattern_sum_blocked[group][pattern] : pattern_sum[group][pattern];
             group_count[group] <= pattern_count[group][pattern];
             group_restart[group] <= pattern_restart[group][pattern];
             group_double[group] <= pattern_double[group][pattern];
@@ -649,7 +719,7 @@ module token_selector
   assign overflow_ready = (overflow_waiting != '0) & buffer_room & ~pad_due;
   assign overflow_beside = (fits_alone & ~fits_beside) == '0 && (order_valid & ~fits_alone) == '0;
   assign overflow_first = overflow_ready & overflow_due & ~first_long & (last_hit | ~any_hit);
-  assign overflow_go = overflow_ready & (overflow_beside | overflow_first) & ~first_long & ~lead_alone;
+  assign overflow_go = overflow_ready & (overflow_beside | overflow_first) & ~first_long;
 
   always_ff @(posedge clk) begin
     if (rst || overflow_go || !overflow_ready) begin
@@ -675,12 +745,32 @@ module token_selector
   // head of a stream that is behind then finds room beside the other
   // streams' heads even where their tokens fill most of each word. A sync
   // starts a word, so its batch stays within one word.
+  //
+  // The sums count the lead's pair. The fit without the pair compares the
+  // same sums with every budget raised by the pair's second entry, which
+  // comes from registers, and the pair's outcome selects between the two.
   logic [5:0]           residue_nibbles;
   logic [SUM_WIDTH-1:0] room_word;
   logic [SUM_WIDTH-1:0] room_overflow;
+  logic [SUM_WIDTH-1:0] pair_extra;
+  logic [SUM_WIDTH-1:0] single_word;
+  logic [SUM_WIDTH-1:0] single_overflow;
+  logic [SUM_WIDTH-1:0] single_sync;
+  logic [SUM_WIDTH-1:0] single_both;
+  logic [STREAMS-1:0]   fits_paired;
+  logic [STREAMS-1:0]   fits_single;
+  logic [STREAMS-1:0]   alone_paired;
+  logic [STREAMS-1:0]   alone_single;
+  logic [STREAMS-1:0]   beside_paired;
+  logic [STREAMS-1:0]   beside_single;
 
   assign room_word = SUM_WIDTH'(2 * WORD_NIBBLES) - SUM_WIDTH'(residue_nibbles);
   assign room_overflow = SUM_WIDTH'(2 * WORD_NIBBLES - OVERFLOW_NIBBLES) - SUM_WIDTH'(residue_nibbles);
+  assign pair_extra = lead_paired ? SUM_WIDTH'(lead_second_nibbles) : '0;
+  assign single_word = room_word + pair_extra;
+  assign single_overflow = room_overflow + pair_extra;
+  assign single_sync = SUM_WIDTH'(WORD_NIBBLES - SYNC_NIBBLES) + pair_extra;
+  assign single_both = SUM_WIDTH'(WORD_NIBBLES - SYNC_NIBBLES - OVERFLOW_NIBBLES) + pair_extra;
 
   always_comb begin
     for (int position = 0; position < STREAMS; position++) begin
@@ -688,38 +778,54 @@ module token_selector
       logic within_overflow;
       logic within_sync;
       logic within_both;
-      logic within_alone;
-      logic within_beside;
+      logic single_within_word;
+      logic single_within_overflow;
+      logic single_within_sync;
+      logic single_within_both;
       logic allowed;
       within_word = nibble_sum[position] <= room_word;
       within_overflow = nibble_sum[position] <= room_overflow;
       within_sync = nibble_sum[position] <= SUM_WIDTH'(WORD_NIBBLES - SYNC_NIBBLES);
       within_both = nibble_sum[position] <= SUM_WIDTH'(WORD_NIBBLES - SYNC_NIBBLES - OVERFLOW_NIBBLES);
-      within_alone = restart_any[position] ? within_sync : within_word;
-      within_beside = restart_any[position] ? within_both : within_overflow;
+      single_within_word = nibble_sum[position] <= single_word;
+      single_within_overflow = nibble_sum[position] <= single_overflow;
+      single_within_sync = nibble_sum[position] <= single_sync;
+      single_within_both = nibble_sum[position] <= single_both;
       allowed = choice_open & (head_sum[position] <= COUNT_WIDTH'(LANES)) & ~restart_two[position];
-      fits_alone[position] = allowed & within_alone;
-      fits_beside[position] = allowed & within_beside;
-      fits[position] = overflow_first ? fits_beside[position] : fits_alone[position];
-      take[position] = order_valid[position] & fits[position];
+      alone_paired[position] = allowed & (restart_any[position] ? within_sync : within_word);
+      beside_paired[position] = allowed & (restart_any[position] ? within_both : within_overflow);
+      alone_single[position] = allowed & (restart_any[position] ? single_within_sync : single_within_word);
+      beside_single[position] = allowed & (restart_any[position] ? single_within_both : single_within_overflow);
+      fits_paired[position] = overflow_first ? beside_paired[position] : alone_paired[position];
+      fits_single[position] = overflow_first ? beside_single[position] : alone_single[position];
     end
-    lead_alone = lead_paired & ~fits[0] & choice_open;
-    take[0] = take[0] | lead_alone;
+
+    // Let the pair go only where no head of a stream that is behind waits
+    pair_cut = (order_valid & order_behind & ~fits_paired) != '0;
+    pair_go = lead_paired & fits_paired[0] & ~pair_cut;
+    lead_single = lead_paired & ~pair_go;
+    fits = lead_single ? fits_single : fits_paired;
+    fits_alone = lead_single ? alone_single : alone_paired;
+    fits_beside = lead_single ? beside_single : beside_paired;
+    take = order_valid & fits;
   end
 
   // Take the entry behind the first head with it
   // A stream that fell behind catches up when it leads the order, which it
   // does once in eight cycles. The pair is known a cycle ahead and counted in
-  // the sums like one entry, and it never holds a restart. Where it does not
-  // fit, the first head goes alone and nothing follows it, since the sums
-  // behind it count the pair. The FIFO joins no token into the entry behind
+  // the sums like one entry, and it never holds a restart. The pair goes only
+  // where it fits and no head of a stream that is behind, one whose next
+  // head holds joined tokens or has an entry behind it, would wait for it.
+  // Otherwise the first head goes without its second entry and the other
+  // heads are chosen as without a pair. At exactly one word of tokens a
+  // cycle a pair that made such a head wait would only move the backlog to a
+  // stream that already has one, and its tokens would wait too long. The FIFO joins no token into the entry behind
   // its head while it leads the order, since that entry may leave in the
   // pair. The guard does not wait for the pair flag, to keep the flag off the
   // join decision, and each FIFO takes it from the next turn. A FIFO shifts
   // by one entry a cycle and counts the entries that a pair left in it as
   // sent. The selector follows each count and pairs no stream whose FIFO
   // would then hold more than two.
-  assign pair_go = lead_paired & fits[0];
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -741,16 +847,19 @@ module token_selector
   // are formed at every position and for both outcomes of the overflow
   // token, off the fit, so that the fit only selects. A sync pads a partly
   // filled residue to a whole word in front of it. A pad command sends the
-  // residue alone.
-  logic [STREAMS:0]           position_last;
-  logic [STREAMS:0][5:0]      position_start;
-  logic [STREAMS:0][1:0][5:0] position_residue;
-  logic [STREAMS:0][1:0]      position_emit;
-  logic [5:0]                 residue_start;
-  logic [1:0][5:0]            residue_after;
-  logic [1:0]                 emit_after;
-  logic [5:0]                 residue_next;
-  logic                       emit_next;
+  // residue alone. Both are also formed without the lead's pair, whose
+  // outcome selects between them.
+  logic [STREAMS:0]                position_last;
+  logic [STREAMS:0][5:0]           position_start;
+  logic [STREAMS:0][1:0][1:0][5:0] position_residue;
+  logic [STREAMS:0][1:0][1:0]      position_emit;
+  logic [5:0]                      residue_start;
+  logic [1:0][1:0][5:0]            residue_variant;
+  logic [1:0][1:0]                 emit_variant;
+  logic [1:0][5:0]                 residue_after;
+  logic [1:0]                      emit_after;
+  logic [5:0]                      residue_next;
+  logic                            emit_next;
 
   always_comb begin
     for (int position = 0; position <= STREAMS; position++) begin
@@ -759,7 +868,7 @@ module token_selector
       if (position == 0) begin
         taken = '0;
         synced = 1'b0;
-        position_last[position] = !fits[0] && !lead_alone;
+        position_last[position] = !fits[0];
       end else begin
         taken = nibble_sum[position - 1];
         synced = restart_any[position - 1];
@@ -770,32 +879,29 @@ module token_selector
       end else begin
         position_start[position] = residue_nibbles;
       end
-      for (int overflow = 0; overflow < 2; overflow++) begin
-        logic [SUM_WIDTH-1:0] batch_end;
-        batch_end = SUM_WIDTH'(position_start[position]) + taken
-                  + (synced ? SUM_WIDTH'(SYNC_NIBBLES) : '0) + (overflow == 1 ? SUM_WIDTH'(OVERFLOW_NIBBLES) : '0);
-        position_emit[position][overflow] = batch_end >= SUM_WIDTH'(WORD_NIBBLES);
-        position_residue[position][overflow] = position_emit[position][overflow]
-                                             ? 6'(batch_end - SUM_WIDTH'(WORD_NIBBLES)) : 6'(batch_end);
+      for (int single = 0; single < 2; single++) begin
+        for (int overflow = 0; overflow < 2; overflow++) begin
+          logic [SUM_WIDTH-1:0] batch_end;
+          batch_end = SUM_WIDTH'(position_start[position]) + taken - (single == 1 && position > 0 ? pair_extra : '0)
+                    + (synced ? SUM_WIDTH'(SYNC_NIBBLES) : '0) + (overflow == 1 ? SUM_WIDTH'(OVERFLOW_NIBBLES) : '0);
+          position_emit[position][single][overflow] = batch_end >= SUM_WIDTH'(WORD_NIBBLES);
+          position_residue[position][single][overflow] = position_emit[position][single][overflow]
+                                                       ? 6'(batch_end - SUM_WIDTH'(WORD_NIBBLES)) : 6'(batch_end);
+        end
       end
     end
     residue_start = '0;
-    residue_after = '0;
-    emit_after = '0;
+    residue_variant = '0;
+    emit_variant = '0;
     for (int position = 0; position <= STREAMS; position++) begin
       if (position_last[position]) begin
         residue_start = residue_start | position_start[position];
-        residue_after = residue_after | position_residue[position];
-        emit_after = emit_after | position_emit[position];
+        residue_variant = residue_variant | position_residue[position];
+        emit_variant = emit_variant | position_emit[position];
       end
     end
-    if (lead_alone) begin
-      logic [SUM_WIDTH-1:0] alone_end;
-      alone_end = SUM_WIDTH'(residue_nibbles) + SUM_WIDTH'(order_nibbles[0]);
-      residue_start = residue_nibbles;
-      emit_after = {2{alone_end >= SUM_WIDTH'(WORD_NIBBLES)}};
-      residue_after = {2{alone_end >= SUM_WIDTH'(WORD_NIBBLES) ? 6'(alone_end - SUM_WIDTH'(WORD_NIBBLES)) : 6'(alone_end)}};
-    end
+    residue_after = residue_variant[lead_single];
+    emit_after = emit_variant[lead_single];
     if (pad_issue) begin
       emit_next = residue_nibbles != '0;
       residue_next = '0;
@@ -832,14 +938,16 @@ module token_selector
       for (int position = 0; position < STREAMS; position++) begin
         ranked[position] = order_valid[position] && head_sum[position] == COUNT_WIDTH'(lane + 1);
       end
-      used = (ranked & (fits | STREAMS'(lead_alone))) != '0;
+      used = (ranked & fits) != '0;
       lane_select_next[lane] = used ? unrotate(ranked, turn) : '0;
     end
     for (int lane = 1; lane < LANES; lane++) begin
       lane_offset_next[lane] = '0;
       for (int position = 1; position < STREAMS; position++) begin
         if (order_valid[position] && head_sum[position] == COUNT_WIDTH'(lane + 1)) begin
-          lane_offset_next[lane] = lane_offset_next[lane] | nibble_sum[position - 1][5:0];
+          lane_offset_next[lane] = lane_offset_next[lane]
+                                 | (lead_single ? nibble_sum[position - 1][5:0] - pair_extra[5:0]
+                                                : nibble_sum[position - 1][5:0]);
         end
       end
     end
@@ -1100,6 +1208,7 @@ module token_selector
         assert (merge_order[position] == ((position_stream[position] & fifo_merge) != '0));
         assert (flush_draining == (flush_state == FLUSH_DRAIN));
         assert (position_stream[0] == turn);
+        assert (!(pair_go && (order_valid & order_behind & ~take) != '0));
         if (position > 0) begin
           assert (!(fits[position] && !fits[position - 1]));
         end
