@@ -1825,7 +1825,7 @@ class bench_runs;
 
   // Hit and residual tokens at full rate on up to LANES streams, with each cycle's tokens within one word. A
   // stream that falls behind at the start, a sync request or a flush must catch up. The windows after each must
-  // have no drop and, below 32 nibbles a cycle, no token later than 12 cycles.
+  // have no drop and no token later than 12 cycles, up to and including 32 nibbles a cycle.
   task full_rate_mixes();
     int residual_lengths[6][2];
     int used[6];
@@ -1882,17 +1882,26 @@ class bench_runs;
       end
     end
 
+    // Three hit streams beside 14 and 9 nibbles, 32 nibbles a cycle, at each phase of the enable from 1 to 8
+    // cycles after the taps start. Five streams at full rate need five lanes, so builds of 4 lanes leave it out.
+    if (lanes >= 5) begin
+      int streams[$] = '{0, 7, 6, 5, 2};
+      int lengths[$] = '{3, 3, 3, 14, 9};
+      for (int phase = 1; phase <= 8; phase++)
+        full_rate_mix(streams, lengths, phase);
+    end
+
     // Settle the drops of the last mix against its overflow tokens before the next part
     finish_trace();
   endtask
 
   // Enable the given streams at full rate, each with hit tokens (a length of 3) or residual tokens of its own
-  // length. Window W1 runs from 3,000 to 4,000 cycles after the enable, then a sync request at 4,500 and a flush
-  // at 5,500 put the streams behind again, and window W2 runs from 7,000 to 8,000. Each window must have no drop,
-  // and below 32 nibbles a cycle no token may take more than 12 cycles from its capture edge to its ATB transfer.
-  // At exactly 32 nibbles a cycle the latency is printed and not judged, because a backlog can never drain there.
-  // The scoreboard times tokens in full words only, so every traced token of the window must be timed.
-  task full_rate_mix(int streams[$], int lengths[$]);
+  // length, and write CTRL the given number of cycles after the taps start, or 1 to 8 cycles at random. Window
+  // W1 runs from 3,000 to 4,000 cycles after the enable, then a sync request at 4,500 and a flush at 5,500 put
+  // the streams behind again, and window W2 runs from 7,000 to 8,000. Each window must have no drop, and no
+  // token may take more than 12 cycles from its capture edge to its ATB transfer. The scoreboard times tokens
+  // in full words only, so every traced token of the window must be timed.
+  task full_rate_mix(int streams[$], int lengths[$], int phase = 0);
     longint unsigned enable_at;
     longint unsigned dropped;
     logic [7:0] mask = 0;
@@ -1901,6 +1910,7 @@ class bench_runs;
     string residual = "";
     string names = "";
     string hits;
+    string mix;
 
     start_trace(0);
 
@@ -1920,44 +1930,46 @@ class bench_runs;
     hits = $sformatf("%0d streams", streams.size() - residual_streams);
     if (streams.size() - residual_streams == 1)
       hits = "1 stream";
-    note($sformatf("%s of hit tokens and %0d of %s-nibble residual tokens on streams %s at full rate, %0d nibbles a cycle, CTRL %02h",
-                   hits, residual_streams, residual, names, nibbles, mask));
+    mix = $sformatf("%0d nibbles a cycle", nibbles);
+    if (phase > 0)
+      mix = $sformatf("%s, CTRL %02h at phase %0d", mix, mask, phase);
+    note($sformatf("%s of hit tokens and %0d of %s-nibble residual tokens on streams %s at full rate, %0d nibbles a cycle, CTRL %02h%s",
+                   hits, residual_streams, residual, names, nibbles, mask,
+                   phase > 0 ? $sformatf(", written at cycle %0d after the taps start", phase) : ""));
 
-    // Enable at a random phase
-    clk_wait(random_range(1, 8));
+    // Enable at the given or a random phase
+    clk_wait(phase > 0 ? phase : random_range(1, 8));
     reg_write(REG_CTRL, {24'h0, mask});
     enable_at = cycle;
     dropped = dropped_total();
     wait_until(enable_at + 2900);
-    note($sformatf("%0d nibbles a cycle: start of %0d streams dropped %0d headers", nibbles, streams.size(),
-                   dropped_total() - dropped));
-    full_rate_window("W1", enable_at, 3000, streams.size(), nibbles);
+    note($sformatf("%s: start of %0d streams dropped %0d headers", mix, streams.size(), dropped_total() - dropped));
+    full_rate_window("W1", mix, enable_at, 3000, streams.size());
 
     // Sync request
     wait_until(enable_at + 4498);
     dropped = dropped_total();
     sink.request_sync(enable_at + 4500);
     wait_until(enable_at + 5498);
-    note($sformatf("%0d nibbles a cycle: sync request at cycle 4500 after the enable dropped %0d headers", nibbles,
+    note($sformatf("%s: sync request at cycle 4500 after the enable dropped %0d headers", mix,
                    dropped_total() - dropped));
 
     // Flush
     dropped = dropped_total();
     flush_and_wait();
     wait_until(enable_at + 6900);
-    note($sformatf("%0d nibbles a cycle: flush at cycle 5500 after the enable dropped %0d headers", nibbles,
-                   dropped_total() - dropped));
+    note($sformatf("%s: flush at cycle 5500 after the enable dropped %0d headers", mix, dropped_total() - dropped));
     if (cycle > enable_at + 6900)
-      fail($sformatf("%0d nibbles a cycle: the flush at cycle 5500 after the enable ended at cycle %0d, after window W2 began",
-                     nibbles, cycle - enable_at));
+      fail($sformatf("%s: the flush at cycle 5500 after the enable ended at cycle %0d, after window W2 began", mix,
+                     cycle - enable_at));
     else
-      full_rate_window("W2", enable_at, 7000, streams.size(), nibbles);
+      full_rate_window("W2", mix, enable_at, 7000, streams.size());
 
     stop_streams();
   endtask
 
   // Judge one kilocycle of a full-rate mix from the given cycle after the enable
-  task full_rate_window(string window, longint unsigned enable_at, int start, int streams, int nibbles);
+  task full_rate_window(string window, string mix, longint unsigned enable_at, int start, int streams);
     int lost;
     int traced;
     string latency = "no token timed";
@@ -1965,19 +1977,18 @@ class bench_runs;
     traced = 1000 * streams - lost;
     if (sb.max_latency >= 0)
       latency = $sformatf("latency at most %0d cycles over %0d tokens", sb.max_latency, sb.latency_tokens);
-    note($sformatf("%s, %0d nibbles a cycle: %0d of %0d headers traced from cycle %0d to %0d after the enable, %0d dropped, %s",
-                   window, nibbles, traced, 1000 * streams, start, start + 1000, lost, latency));
+
+    note($sformatf("%s, %s: %0d of %0d headers traced from cycle %0d to %0d after the enable, %0d dropped, %s",
+                   window, mix, traced, 1000 * streams, start, start + 1000, lost, latency));
     if (lost != 0)
-      fail($sformatf("%s: %0d headers dropped in 1000 cycles at %0d nibbles a cycle, %0d cycles after the enable",
-                     window, lost, nibbles, start));
-    if (nibbles >= WORD_NIBBLES)
-      return;
+      fail($sformatf("%s: %0d headers dropped in 1000 cycles at %s, %0d cycles after the enable",
+                     window, lost, mix, start));
     if (sb.max_latency > 12)
-      fail($sformatf("%s: a token took %0d cycles from tap to ATB at %0d nibbles a cycle, %0d cycles after the enable; the specification's maximum is 12",
-                     window, sb.max_latency, nibbles, start));
+      fail($sformatf("%s: a token took %0d cycles from tap to ATB at %s, %0d cycles after the enable; the specification's maximum is 12",
+                     window, sb.max_latency, mix, start));
     if (sb.latency_tokens != traced)
-      fail($sformatf("%s: %0d of %0d traced tokens timed at %0d nibbles a cycle, %0d cycles after the enable; the others were in padded words",
-                     window, sb.latency_tokens, traced, nibbles, start));
+      fail($sformatf("%s: %0d of %0d traced tokens timed at %s, %0d cycles after the enable; the others were in padded words",
+                     window, sb.latency_tokens, traced, mix, start));
   endtask
 
   // Set stream s at full rate on one ID with fixed attributes. A length of 3 gives hits on a stride of 0x100008
