@@ -461,6 +461,7 @@ class bench_runs;
     full_rate_from_enable();
     full_rate_mixes();
     two_id_mixes();
+    lead_pairs_after_flushes();
     early_before = sb.early_words;
     start_trace(0);
     sb.expect_no_drops = 1;
@@ -2089,6 +2090,50 @@ class bench_runs;
     source[s].stall_percent = 0;
     source[s].mode = stream_source::PREDICTABLE;
   endfunction
+
+  // Up to six hit streams at full rate, with a flush edge at each phase of the round-robin order. The pad cycle of a
+  // flush chooses no token, so every stream falls one entry behind. The stream that leads the order next then takes
+  // its head and the entry behind it together in the cycle in which its FIFO writes the next hit, and the FIFO and
+  // the selector must agree whether that hit joins the tail entry. The placements start at every second stream and
+  // wrap, so each stream meets this at least twice. No flush may cost a header.
+  task lead_pairs_after_flushes();
+    int used = lanes < 6 ? lanes : 6;
+    for (int first = 0; first < STREAMS; first += 2) begin
+      logic [7:0] mask = '0;
+      longint unsigned dropped;
+      string names = "";
+
+      start_trace(0);
+      for (int s = 0; s < STREAMS; s++)
+        source[s].mode = stream_source::IDLE;
+      for (int k = 0; k < used; k++) begin
+        int s = (first + k) % STREAMS;
+        void'(full_rate_source(s, 3));
+        mask[s] = 1;
+        names = {names, k == 0 ? "" : " ", $sformatf("%0d", s)};
+      end
+      note($sformatf("hit streams %s at full rate, CTRL %02h, with a flush at each phase of the order", names, mask));
+      reg_write(REG_CTRL, {24'h0, mask});
+      clk_wait(300);
+
+      // Step the flush edge over eight cycles
+      dropped = dropped_total();
+      sb.expect_no_drops = 1;
+      for (int phase = 0; phase < 8; phase++) begin
+        int flushes = sink.flushes_done;
+        void'(flush_on_phase(phase));
+        wait_flushes(flushes + 1, 400);
+        clk_wait(50);
+      end
+      sb.expect_no_drops = 0;
+      note($sformatf("hit streams %s: 8 flushes at full rate dropped %0d headers", names, dropped_total() - dropped));
+      if (dropped_total() != dropped)
+        fail($sformatf("%0d headers dropped by 8 flushes with hit streams %s at full rate", dropped_total() - dropped,
+                       names));
+      stop_streams();
+    end
+    finish_trace();
+  endtask
 
   task run(string name);
     case (name)
