@@ -38,7 +38,8 @@ class CycleConfig:
     merge_bits: int = MERGE_BITS
     credit_bypass: bool = False
     overflow: str = "beside"
-    pair: str = "lead"
+    # Lead pair rule: "lead_yields", "lead" (the pair goes first and may push heads out) or "none"
+    pair: str = "lead_yields"
     sent_limit: int = SENT_LIMIT
     selector: str = "window"
     budget: str = "two_words"
@@ -67,6 +68,16 @@ class Entry:
         if self.token:
             tokens.append(self.token)
         return tokens + self.joined
+
+
+class Choice:
+    __slots__ = ("pops", "entries", "overflow", "alone")
+
+    def __init__(self):
+        self.pops = [0] * STREAMS
+        self.entries = []
+        self.overflow = None
+        self.alone = False
 
 
 class CycleModel:
@@ -162,7 +173,7 @@ class CycleModel:
         # The stream that leads the order takes its second entry with the head, unless either is a restart
         stream = self.turn
         fifo = self.fifos[stream]
-        if self.config.pair != "lead" or self.config.selector != "window" or len(fifo) < 2:
+        if self.config.pair not in ("lead", "lead_yields") or self.config.selector != "window" or len(fifo) < 2:
             return False
         if fifo[0].restart or fifo[1].restart:
             return False
@@ -178,39 +189,58 @@ class CycleModel:
         return token
 
     def select_window(self):
-        pops = [0] * STREAMS
-        overflow = []
+        room = self.batch_room()
+        choice = self.choose(room, self.lead_paired)
+
+        # Under the "lead_yields" rule the pair goes only where it fits and leaves no head of a stream that
+        # is behind waiting. Otherwise the choice is made again as if the lead had no pair, so the other
+        # heads and the overflow token are chosen as usual.
+        if self.lead_paired and self.config.pair == "lead_yields" and self.pair_yields(choice):
+            choice = self.choose(room, False)
+        return self.commit(choice)
+
+    def pair_yields(self, choice):
+        if choice.alone:
+            return True
+
+        # Judge each stream on its FIFO before the choice
+        for stream, fifo in enumerate(self.fifos):
+            behind = fifo and (len(fifo) >= 2 or fifo[0].joined)
+            if behind and not choice.pops[stream]:
+                return True
+        return False
+
+    def choose(self, room, paired):
+        # Decide the batch from the FIFO heads without popping them, so that a choice can be dropped
+        choice = Choice()
         first = None
         total = 0
-        room = self.batch_room()
         beside = self.config.overflow in ("beside", "beside_fitting")
 
         # Count one overflow token first so that it can't starve. Under the "first" policy it
         # waits when the first head would then not fit, because a sync and a long residual
         # (up to 124 bits) would otherwise stay blocked while its stream keeps dropping. The
         # "beside" policy of the RTL counts it first only after OVERFLOW_PATIENCE cycles of waiting.
-        stream = self.next_overflow()
+        pending = self.next_overflow()
         heads = self.heads()
         due = beside and self.overflow_wait >= OVERFLOW_PATIENCE
         if due:
             # While any hit is among the heads, wait until the last head in the order is one
             hits = [not entry.restart and entry.bits == HIT_BITS for entry in heads[:self.config.lanes]]
             due = not any(hits) or hits[-1]
-        if stream is not None and (self.config.overflow in ("first", "always") or due):
+        if pending is not None and (self.config.overflow in ("first", "always") or due):
             head = heads[0] if heads else None
             if (self.config.overflow == "always" or head is None
                     or head.bits + OVERFLOW_BITS <= (WORD_BITS if head.restart else room)):
-                first = stream
+                first = pending
                 total = OVERFLOW_BITS
 
         # Take FIFO heads in round-robin order up to the first that does not fit
         # A batch that holds a sync stays within one word, since the sync starts a word. The
         # lead pair counts as one entry of its combined length.
-        synced = []
-        others = []
+        synced = False
         taken = 0
         waiting = False
-        alone = False
         for position, stream in enumerate(self.order()):
             fifo = self.fifos[stream]
             if not fifo:
@@ -218,7 +248,7 @@ class CycleModel:
             if taken == self.config.lanes:
                 waiting = True
                 break
-            entries = [fifo[0], fifo[1]] if position == 0 and self.lead_paired else [fifo[0]]
+            entries = [fifo[0], fifo[1]] if position == 0 and paired else [fifo[0]]
             bits = sum(entry.bits for entry in entries)
             restart = entries[0].restart
             limit = WORD_BITS if synced or restart else room
@@ -227,41 +257,49 @@ class CycleModel:
                     waiting = True
                     break
 
-                # Send the head alone, without the overflow token, and nothing behind it
+                # Send the head alone, without the overflow token, and nothing behind it. The
+                # "lead_yields" rule drops this choice and chooses again without the pair.
                 entries = entries[:1]
-                alone = True
+                bits = entries[0].bits
+                choice.alone = True
                 first = None
                 total = 0
-            for entry in entries:
-                fifo.popleft()
-                (synced if entry.restart else others).extend(entry.tokens())
-                total += entry.bits
-            pops[stream] = len(entries)
+            choice.entries.extend(entries)
+            choice.pops[stream] = len(entries)
+            total += bits
+            synced = synced or restart
             taken += 1
-            if alone:
+            if choice.alone:
                 break
-        if first is not None:
-            overflow = [self.take_overflow(first)]
 
         # Under the "last" policy an overflow token takes only the room left. Under the "beside"
         # policy it goes only when every head was taken and still fits beside it, so that it
         # never takes the room in which a stream that is behind catches up. The
         # "beside_fitting" policy lets it go while a head waits.
-        stream = self.next_overflow()
+        choice.overflow = first
         limit = WORD_BITS if synced else room
-        fitting = stream is not None and not overflow and not alone and total + OVERFLOW_BITS <= limit
+        fitting = first is None and pending is not None and not choice.alone and total + OVERFLOW_BITS <= limit
         if self.config.overflow == "last" and fitting and taken < self.config.lanes:
-            overflow = [self.take_overflow(stream)]
+            choice.overflow = pending
         if self.config.overflow == "beside" and fitting and not waiting:
-            overflow = [self.take_overflow(stream)]
+            choice.overflow = pending
         if self.config.overflow == "beside_fitting" and fitting:
-            overflow = [self.take_overflow(stream)]
-        if beside:
+            choice.overflow = pending
+        return choice
+
+    def commit(self, choice):
+        for stream, count in enumerate(choice.pops):
+            for _ in range(count):
+                self.fifos[stream].popleft()
+        overflow = [] if choice.overflow is None else [self.take_overflow(choice.overflow)]
+        if self.config.overflow in ("beside", "beside_fitting"):
             self.overflow_wait = 0 if overflow or self.next_overflow() is None else self.overflow_wait + 1
 
         # Put the sync first so that it can start a word
+        synced = [token for entry in choice.entries if entry.restart for token in entry.tokens()]
+        others = [token for entry in choice.entries if not entry.restart for token in entry.tokens()]
         tokens = synced + overflow + others
-        return tokens or None, pops
+        return tokens or None, choice.pops
 
     def select_free_part(self):
         # Only heads that fit the free part of the current word are taken, and overflow
@@ -621,7 +659,9 @@ def mixed_case(lengths=None, fifo_depth=8, merge_bits=MERGE_BITS, budget=CycleCo
     # Enable after phase idle cycles, to start the order at another stream
     for _ in range(phase):
         model.step({}, [False] * STREAMS)
-    for cycle, (headers, enables) in enumerate(mixed_workload(lengths, 8000, starts)):
+
+    # Run 100 cycles past the last window, so that none of its tokens waits for the drain's pad nibbles
+    for cycle, (headers, enables) in enumerate(mixed_workload(lengths, 8100, starts)):
         model.step(headers, enables, syncreq=cycle == sync_request)
     model.drain()
     return {

@@ -479,9 +479,35 @@ def full_words_after_restarts():
     check(result["window_7000"] < 3000, "earlier rules drop no header")
 
 
-def depths_after_enable(lengths, phase, sent_limit, cycles=2000):
+@test
+def lead_pair_yields():
+    # At 32 nibbles a cycle the pair of stream 5 goes first and pushes the heads of streams that are
+    # behind out of the batch, which costs them a cycle. The pair now yields to them at every phase.
+    cases = ({0: 3, 2: 9, 5: 14, 6: 3, 7: 3}, {1: 12, 2: 13, 3: 3})
+    for lengths in cases:
+        headers = 1000 * len(lengths)
+        for phase in range(1, STREAMS + 1):
+            result = mixed_case(lengths, phase=phase, sync_request=SYNC_REQUEST)
+            print("  %s (%d nibbles), order from stream %d at the enable: latency up to %d and %d, "
+                  "%d and %d headers/kcycle from 3000 and 7000 cycles" %
+                  (mix_label(lengths), result["nibbles"], phase % STREAMS, result["latency_3000"],
+                   result["latency_7000"], result["window_3000"], result["window_7000"]))
+            for window in ("3000", "7000"):
+                check(result["latency_" + window] <= 12, "%s, phase %d, latency above 12 cycles from %s cycles" %
+                      (mix_label(lengths), phase, window))
+                check_equal(result["window_" + window], headers, "%s, phase %d, headers from %s cycles" %
+                            (mix_label(lengths), phase, window))
+
+    # The pair that goes first takes 13 cycles in both windows
+    result = mixed_case(cases[0], phase=1, sync_request=SYNC_REQUEST, pair="lead")
+    print("  same with the pair that goes first: latency up to %d and %d" %
+          (result["latency_3000"], result["latency_7000"]))
+    check_equal((result["latency_3000"], result["latency_7000"]), (13, 13), "pair that goes first, latency")
+
+
+def depths_after_enable(lengths, phase, sent_limit, pair=CycleConfig.pair, cycles=2000):
     # Record each stream's unchosen entries at every choice
-    model = CycleModel(CycleConfig(sent_limit=sent_limit))
+    model = CycleModel(CycleConfig(sent_limit=sent_limit, pair=pair))
     for _ in range(phase):
         model.step({}, [False] * STREAMS)
     depths = {stream: [] for stream in lengths}
@@ -503,10 +529,12 @@ def two_entries_behind():
     # At the enable every first entry carries a restart, and a batch takes one restart within one word,
     # so both residual streams fall two entries behind without a drop. Their tokens never join, so
     # each needs two pairs, and a stream chosen in every cycle keeps both pairs' entries as sent.
+    # The sent limit is checked with the pair that goes first, because a pair that yields can
+    # wait for good while the other residual stream is behind too.
     lengths = ONE_HIT_12_13
     residuals = (5, 6)
     for phase in (1, 2):
-        model, depths = depths_after_enable(lengths, phase, SENT_LIMIT)
+        model, depths = depths_after_enable(lengths, phase, SENT_LIMIT, pair="lead")
         cycles = [caught_up(depths[stream]) for stream in residuals]
         print("  %s, order from stream %d at the enable: streams %s up to %s entries behind, caught up after %s "
               "cycles, %s sent entries held, %d drops" %
@@ -522,11 +550,19 @@ def two_entries_behind():
             check_equal(model.sent[stream], 2, "order from stream %d, sent entries of stream %d" % (phase, stream))
 
         # One sent entry leaves a stream behind for good
-        model, depths = depths_after_enable(lengths, phase, 1)
+        model, depths = depths_after_enable(lengths, phase, 1, pair="lead")
         behind = [stream for stream in residuals if max(depths[stream][1000:]) > 1]
         print("  same with one sent entry: %s behind from 1000 cycles on, %d drops" %
               (" and ".join(map(str, behind)) or "no stream", sum(model.drops)))
         check(behind, "order from stream %d, one sent entry catches up" % phase)
+
+        # Measure the pair that yields, which keeps both streams behind from stream 2 on
+        model, depths = depths_after_enable(lengths, phase, SENT_LIMIT)
+        behind = [stream for stream in residuals if max(depths[stream][1000:]) > 1]
+        print("  same with the pair that yields: streams up to %s entries behind, %s behind from 1000 cycles on, "
+              "%d drops" % (" and ".join(str(max(depths[stream]) - 1) for stream in residuals),
+                            " and ".join(map(str, behind)) or "no stream", sum(model.drops)))
+        check_equal(sum(model.drops), 0, "order from stream %d, drops with the pair that yields" % phase)
 
 
 @test
