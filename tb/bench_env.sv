@@ -20,6 +20,17 @@ class bench_env;
   int hreset_low_edges;
   int hreset_window;
 
+  // CTRL writes that have not yet acted at the taps
+  typedef struct {
+    int stream;
+    bit value;
+    longint unsigned hclk_edge;
+    bit timed;
+    real from;
+    int clk_edges;
+  } ctrl_change_t;
+  ctrl_change_t ctrl_changes[$];
+
   // Core reset
   bit rst_level;
   int rst_left;
@@ -54,6 +65,7 @@ class bench_env;
   function void clk_edge(bit rst_n, tap_t [STREAMS-1:0] taps, atb_out_t atb, atb_in_t atb_in,
                          output tap_t [STREAMS-1:0] next_taps, output atb_in_t next_atb, output bit next_rst_n);
     core_reset_edge(rst_n);
+    ctrl_edge();
     for (int s = 0; s < STREAMS; s++)
       if (taps[s].valid && taps[s].ready)
         sb.capture(s, taps[s].header, cycle);
@@ -99,10 +111,42 @@ class bench_env;
 
   // One hclk edge
   function void hclk_edge(bit hresetn, bit ready, bit readyout, logic [31:0] rdata, bit resp);
+    // Start the clk count of CTRL writes completed at the previous hclk edge
+    foreach (ctrl_changes[i])
+      if (!ctrl_changes[i].timed && ctrl_changes[i].hclk_edge <= hcycle) begin
+        ctrl_changes[i].timed = 1;
+        ctrl_changes[i].from = $realtime;
+      end
     hreset_edge(hresetn);
     ahb.step(hcycle, cycle, hresetn, ready, readyout, rdata, resp);
     while (ahb.completed.size() > 0)
       register_effect(ahb.completed.pop_front());
+  endfunction
+
+  // Apply CTRL writes at the third clk edge after the hclk edge that follows their completion, the earliest
+  // edge at which they act at the taps. A clk edge at the same time as that hclk edge does not count. The
+  // windows around each enable and disable cover the fourth edge.
+  function void ctrl_edge();
+    foreach (ctrl_changes[i])
+      if (ctrl_changes[i].timed && $realtime > ctrl_changes[i].from)
+        ctrl_changes[i].clk_edges++;
+    while (ctrl_changes.size() > 0 && ctrl_changes[0].timed && ctrl_changes[0].clk_edges >= 3) begin
+      ctrl_change_t c = ctrl_changes.pop_front();
+      sb.set_enable(c.stream, c.value, cycle);
+    end
+  endfunction
+
+  // Epoch of stream s once its waiting CTRL writes have acted
+  function int epoch_after_ctrl(int s);
+    bit on = sb.enabled[s];
+    int epoch = sb.epoch[s];
+    foreach (ctrl_changes[i])
+      if (ctrl_changes[i].stream == s) begin
+        if (ctrl_changes[i].value && !on)
+          epoch++;
+        on = ctrl_changes[i].value;
+      end
+    return epoch;
   endfunction
 
   // Track rst_n as the core samples it
@@ -127,6 +171,13 @@ class bench_env;
   function void hreset_edge(bit hresetn);
     if (!hresetn) begin
       hreset_low_edges++;
+
+      // Apply waiting CTRL writes at once, so that the reset's own disable follows them
+      if (hreset_low_edges == 1)
+        while (ctrl_changes.size() > 0) begin
+          ctrl_change_t c = ctrl_changes.pop_front();
+          sb.set_enable(c.stream, c.value, cycle, hreset_window);
+        end
       if (hreset_low_edges == 1 && ctrl_model != 0) begin
         hreset_enabled = ctrl_model;
         for (int s = 0; s < STREAMS; s++)
@@ -174,9 +225,16 @@ class bench_env;
 
     if (addr == REG_CTRL) begin
       for (int s = 0; s < STREAMS; s++) begin
+        ctrl_change_t c;
         if (!data[s] && ctrl_model[s])
           fall_hcycle[s] = r.hcycle;
-        sb.set_enable(s, data[s], r.cycle);
+        c.stream = s;
+        c.value = data[s];
+        c.hclk_edge = r.hcycle + 1;
+        c.timed = 0;
+        c.from = 0;
+        c.clk_edges = 0;
+        ctrl_changes.push_back(c);
       end
       ctrl_model = data[7:0];
     end else if (addr == REG_TRACE_ID || addr == REG_SYNC_INTERVAL) begin

@@ -308,7 +308,7 @@ class bench_runs;
 
   function void open_period();
     for (int s = 0; s < STREAMS; s++) begin
-      period_epoch[s] = sb.epoch[s];
+      period_epoch[s] = env.epoch_after_ctrl(s);
       period_header_word[s] = 0;
     end
   endfunction
