@@ -323,18 +323,40 @@ class bench_runs;
     end
   endtask
 
-  // Periodic restarts take the enabled streams in turn, one every interval words. The order of
-  // sync tokens between streams is free, so only the counts per stream and the spacing are checked.
-  // Syncs are taken by word position, because a stalled ATB still carries syncs of the previous
-  // period after the enable. The period starts at the first of its eight enable syncs, and each
-  // stream's enable sync is its last sync at or before the word of its first header. A stream
-  // without headers is taken to restart at its first sync from there on.
+  // Stop the sources with the enables kept on, drain and flush. Sync tokens of different streams
+  // may leave out of order, so counts taken in traffic can miss a restart that is already chosen.
+  // After this every periodic restart chosen so far is in the trace.
+  int syncs_before_drain;
+
+  task settle_periodic();
+    stream_source::mode_t modes[STREAMS];
+    note("stop the sources with the enables on, drain and flush before counting the periodic syncs");
+    syncs_before_drain = sb.sync_log_stream.size();
+    for (int s = 0; s < STREAMS; s++) begin
+      modes[s] = source[s].mode;
+      source[s].mode = stream_source::IDLE;
+    end
+    clk_wait(300);
+    flush_and_wait();
+    clk_wait(20);
+    for (int s = 0; s < STREAMS; s++)
+      source[s].mode = modes[s];
+  endtask
+
+  // Periodic restarts take the enabled streams in turn, one every interval words. The counts are
+  // taken after settle_periodic. They may differ by one at most, and the streams with one more
+  // must follow each other in the order 0 to 7. The spacing is taken over the syncs seen before
+  // the drain. Syncs are taken by word position, because a stalled ATB still carries syncs of the
+  // previous period after the enable. The period starts at the first of its eight enable syncs,
+  // and each stream's enable sync is its last sync at or before the word of its first header. A
+  // stream without headers is taken to restart at its first sync from there on.
   function void check_periodic_syncs(int interval);
     longint unsigned period_start = '1;
     int enable_sync[STREAMS];
     int first = -1;
     int last = -1;
     int periodic = 0;
+    int spaced = 0;
     int counts[STREAMS];
     int low = 1 << 30;
     int high = 0;
@@ -373,7 +395,10 @@ class bench_runs;
       end
       if (first < 0)
         first = i;
-      last = i;
+      if (i < syncs_before_drain) begin
+        last = i;
+        spaced++;
+      end
       periodic++;
       counts[s]++;
     end
@@ -386,11 +411,24 @@ class bench_runs;
       low = counts[s] < low ? counts[s] : low;
       high = counts[s] > high ? counts[s] : high;
     end
-    if (high - low > 1)
+    if (high - low > 1) begin
       fail($sformatf("periodic syncs by stream %0d %0d %0d %0d %0d %0d %0d %0d, not in turn", counts[0], counts[1],
                      counts[2], counts[3], counts[4], counts[5], counts[6], counts[7]));
+    end else if (high > low) begin
+      int runs = 0;
+      for (int s = 0; s < STREAMS; s++)
+        if (counts[s] == high && counts[(s + STREAMS - 1) % STREAMS] == low)
+          runs++;
+      if (runs != 1)
+        fail($sformatf("periodic syncs by stream %0d %0d %0d %0d %0d %0d %0d %0d: the streams with one more do not follow each other in turn",
+                       counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], counts[6], counts[7]));
+    end
+    if (spaced < 2) begin
+      fail($sformatf("%0d periodic syncs before the drain, too few to measure their spacing", spaced));
+      return;
+    end
     begin
-      real spacing = real'(sb.sync_log_word[last] - sb.sync_log_word[first]) / real'(periodic - 1);
+      real spacing = real'(sb.sync_log_word[last] - sb.sync_log_word[first]) / real'(spaced - 1);
       note($sformatf("period from word %0d: %0d periodic syncs, %0d to %0d a stream, %0.2f words apart",
                      period_start, periodic, low, high, spacing));
       if (spacing < interval - 0.5 || spacing > interval + 1.5)
@@ -1313,6 +1351,7 @@ class bench_runs;
     reg_write(REG_CTRL, 32'hff);
     open_period();
     period_wait(800);
+    settle_periodic();
     check_periodic_syncs(16);
 
     note("sync request");
@@ -1403,6 +1442,7 @@ class bench_runs;
     reg_write(REG_CTRL, 32'hff);
     open_period();
     period_wait(700);
+    settle_periodic();
     check_periodic_syncs(7);
 
     note("SYNC_INTERVAL 11 written while the stalled ATB still holds words of the last period");
@@ -1424,6 +1464,7 @@ class bench_runs;
     period_wait(40);
     sink.set_ready(atb_sink::ALWAYS);
     period_wait(900);
+    settle_periodic();
     check_periodic_syncs(11);
 
     short_restart_tokens();
