@@ -273,7 +273,7 @@ A cycle's tokens may fill up to two words less the bits still waiting in the pac
 A head waits when they do not fit: beside a sync, after a restart of a busy stream, whose next headers are residual tokens, and in the pad cycle of every flush (see Flush).
 The stream then falls one entry behind, which two spare credits absorb, and catches up.
 A stream of hits catches up by joining its next tokens into one FIFO entry of at most 12 nibbles, which goes as one lane.
-Any stream catches up when it leads the round-robin order, which it does once in eight cycles: its head and the entry behind it then go together where the batch has room for both.
+Any stream catches up when it leads the round-robin order, which it does once in eight cycles: its head and the entry behind it then go together where the batch has room for both and no other stream that is behind would wait for them.
 A drop happens only when a stream falls more than two entries behind.
 The stream counts its drops, and an overflow token carries the count (saturating at 65535).
 The overflow token goes in the first cycle in which every head is taken and still fits beside it, so it never makes a head wait or takes the room in which a stream catches up.
@@ -281,7 +281,7 @@ Only when it has waited 16 cycles is it placed ahead of the heads.
 It then still waits while the first head is a sync with a token too long to share the word with it, and, while any hit is among the heads, until the last head in the order is a hit.
 The count then restarts from the drops seen after it was taken.
 
-What a start, a restart and a flush cost at full rate was measured by the bench (run ``six_hits``, bench ``a4d4b6e`` on RTL ``a3934d2``, the default seed and seeds 1 to 5), with six streams at full rate, each with one ID on a stride of 0x100008:
+What a start, a restart and a flush cost at full rate was measured by the bench (run ``six_hits``, bench ``fc8df29`` on RTL ``6dbe617``, the default seed and seeds 1 to 35), with six streams at full rate, each with one ID on a stride of 0x100008:
 
 * the start of the six streams by one ``CTRL`` write drops 2 to 7 headers in all,
 * a sync request drops 2 to 7,
@@ -290,21 +290,24 @@ What a start, a restart and a flush cost at full rate was measured by the bench 
 * and after each of them no header drops while the tokens of each cycle fit one word.
 
 The same run enables mixes of hit streams and streams of residual tokens at full rate, requests a sync 4,500 cycles after the enable and a flush 1,000 cycles later, and judges the kilocycles from 3,000 and from 7,000 cycles after the enable.
-No header drops in them, and below 32 nibbles a cycle no token takes more than 12 cycles (see Words).
+No header drops in them, and up to 32 nibbles a cycle no token takes more than 12 cycles (see Words).
 The mixes are:
 
 * five hit streams beside one of 11, 13 or 17 nibbles, and four beside two of 8 and 9 or of 8 and 8 nibbles, on streams 0 to 5,
 * two hit streams beside two of 11 nibbles, on streams 0 to 3,
-* one hit stream beside two of 12 and 13, 10 and 15, 12 and 14, or 13 and 16 nibbles, on streams 7, 5 and 6 and on streams 3, 1 and 2.
+* one hit stream beside two of 12 and 13, 10 and 15, 12 and 14, or 13 and 16 nibbles, on streams 7, 5 and 6 and on streams 3, 1 and 2,
+* three hit streams, 0, 7 and 6, beside one of 14 nibbles on stream 5 and one of 9 nibbles on stream 2, 32 nibbles a cycle, enabled at each of the eight phases of the round-robin order.
 
-In these mixes the start drops 0 to 25 headers, the sync request 0 to 30 and the flush 0 to 3, and the latest token in a judged kilocycle takes 10 to 12 cycles.
+In these mixes the start drops 0 to 30 headers, the sync request 0 to 41 and the flush 0 to 3, and the latest token in a judged kilocycle takes 10 to 12 cycles: 11 at 26 and 29 nibbles a cycle, 10 to 12 at 28, and 11 to 12 at 32.
+The cycle model (``model/cycle_model.py`` at ``0183dc3``), run on random mixes of 2 to 6 streams of hits or of residual tokens of 8 to 17 nibbles, each at two enable phases with a sync request 4,500 cycles after the enable, finds no drop in the same kilocycles and every token within 12 cycles in 1,000 mixes of exactly 32 nibbles a cycle and in 2,995 of 3,000 mixes of 26 to 30.
+In the other 5, all at exactly 28 nibbles a cycle with one hit stream beside two residual streams, two streams that are behind each make the other's head wait with their pair, so both pairs yield, both streams stay behind, and a token takes 13 cycles.
 A stream alone at full rate drops no header at a periodic restart (run ``single_stream``).
 Dropped headers never reach the stream's contexts, so a decoder stays in step across a drop.
 
 Words
 ~~~~~
 
-Each cycle the block packs up to ``LANES`` FIFO entries (6 in this build), and the entry behind the first of them where that stream is behind, which fill at most two words together with the bits still waiting in the packer, and emits at most one 128-bit word.
+Each cycle the block packs up to ``LANES`` FIFO entries (6 in this build), and the entry behind the first of them where that stream is behind and no other stream that is behind waits for it, which fill at most two words together with the bits still waiting in the packer, and emits at most one 128-bit word.
 An entry holds one token, or tokens of one stream joined up to 12 nibbles (see Overflow).
 A word leaves once 128 bits are held.
 Bits that do not yet fill a word wait for the next tokens.

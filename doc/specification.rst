@@ -143,8 +143,11 @@ The pair goes in lane 0, its second token is placed behind the head by one more 
 The FIFO shifts by one entry a cycle, so an entry that a pair leaves in it stays, counted as sent, until a shift without a pop removes it, and a stream whose FIFO would then hold more than two sent entries takes no new pair. A stream falls at most two entries behind without a drop, so two pairs make it up.
 The selector forms the pair a cycle ahead from its copy of the FIFO, and the FIFO of the stream that leads the order joins no token into the entry behind its head, since the entry may leave in the pair.
 The selector makes the same join decision from its copy, which already lacks the entries that the FIFO pops in that cycle, so the late pops stay off its sums; an assertion compares the two decisions.
-Where the pair does not fit the batch, the head goes alone and no other head is taken in that cycle, so the first head always fits.
-Every stream leads once in eight cycles, so a stream that is behind makes up one entry in eight cycles wherever the batch has room for the pair, whatever the length of its tokens.
+The pair goes only where it fits the batch and no head of another stream that is behind, one whose head holds joined tokens or has an entry behind it, would wait for it.
+Otherwise the lead's head goes without its second entry and the other heads are chosen as in a cycle without a pair, so the first head always fits.
+At exactly one word of tokens a cycle the backlog can't drain, so a pair that made such a head wait would only move the backlog onto a stream that already has one, whose tokens would then take longer than 12 cycles.
+The selector compares the sums, which count the pair, with every budget raised by the pair's second entry, so both outcomes are known at once and the pair only selects between them.
+Every stream leads once in eight cycles, so a stream that is behind makes up one entry in eight cycles wherever the batch has room for the pair beside the other streams that are behind, whatever the length of its tokens.
 The overflow token must leave that room (Selection and packing).
 What a start, a restart and a flush cost at full rate is given, with the run that measured it, in the interface description (Interface, Overflow).
 
@@ -391,10 +394,11 @@ The other runs cover the cases in the design review table (Design review).
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen at commit ``a3934d2``.
+The RTL in ``rtl/`` is frozen at commit ``6dbe617``.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit message must give that reason.
 
 The first freeze, at ``c5aa8fd``, held releases 1.0 and 1.1.
 It was lifted for the SRAM clock gates and the input hold of the SRAM wrapper (Clock gating and scan), because the sign-off power report of release 1.1 gave 61.7 of its 92.3 mW to the macros' clock pins.
 It was lifted again for failing bench runs: the register file's held write (``f30bc0d``, run ``hreset``), the overflow token's place and the catch-up of a stream that falls behind at full rate (``f980125``, ``4d8c642``, ``da5721c``, ``89179ea`` and ``fdb3db2``, run ``six_hits``; Credits and FIFO depth), the batch of two words less the residue (``5af960a`` and ``93dd9c6``, run ``six_hits``; Selection and packing), and the pair and the overflow token's room (``85c075a``, ``80b127f`` and ``3b2f542``, run ``six_hits``; Credits and FIFO depth).
 It was lifted once more for the setup of the selector's group sums after placement (run r23), which ``a3934d2`` shortens by forming the join decision in the selector's copy.
+It was lifted once more for a token of 13 cycles at exactly 32 nibbles a cycle (run ``six_hits``), which ``6dbe617`` mends by letting the lead's pair yield to a stream that is behind (Credits and FIFO depth).
