@@ -270,3 +270,23 @@ A record of each run that decided something is beside this table.
      - not run
      - 144,831 synthesized; 147,338 placed
      - 22,862 (synthesis)
+   * - r25
+     - ``a3934d2``, ``make signoff`` from a clean clone of ``c92474e``
+     - detailed route, stopped by the kernel for lack of memory at 47.9 GB in its first optimization iteration, then run again with a swap file (record ``r25_r26_route_memory.rst``)
+     - +13.6 (clock tree, SS); +1.0 (global route, SS)
+     - 0 (placement to global route)
+     - +19.7 SS, -1.0 FF (global route)
+     - 0
+     - 9 router violations in the later iterations
+     - 144,831 synthesized
+     - 22,862 (synthesis)
+   * - r26
+     - ``6dbe617`` (the pair yields to a stream that is behind), ``make signoff`` from a clean clone of ``fc8df29``
+     - global route (record ``r25_r26_route_memory.rst``)
+     - +14.5 (placement); -24.7 (clock tree, SS)
+     - -0.026 (clock tree)
+     - -7.1 (placement); +19.8 SS, +7.4 FF (clock tree)
+     - not read
+     - not run
+     - 146,766 synthesized; 149,950 placed
+     - 23,102 (synthesis)

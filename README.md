@@ -13,10 +13,10 @@ Release 1.0 is commit `4892762`, run r10 ([record](runs/r09_release.rst)), rebui
 Both stay buildable from their commits, and the [release history](doc/releases.rst) keeps each release's figures.
 
 Main holds release 1.2, which is not signed off, and the table below is release 1.1's.
-Release 1.2 (RTL frozen at `a3934d2`) differs from release 1.1 in these points:
+Release 1.2 (RTL frozen at `6dbe617`) differs from release 1.1 in these points:
 
 * Each SRAM pair's read and write clocks are gated by its port enables, and the idle ports' inputs are held (Specification, Clock gating and scan).
-* Each stream has eight token credits and FIFO entries. A stream that falls behind at full rate catches up, a stream of hits by joining its next tokens into one FIFO entry and any stream by taking its head and the entry behind it together when it leads the round-robin order. The overflow token goes beside the heads only when every head is taken (Specification, Credits and FIFO depth; Interface, Overflow).
+* Each stream has eight token credits and FIFO entries. A stream that falls behind at full rate catches up, a stream of hits by joining its next tokens into one FIFO entry and any stream by taking its head and the entry behind it together when it leads the round-robin order and no other stream that is behind waits for them. The overflow token goes beside the heads only when every head is taken (Specification, Credits and FIFO depth; Interface, Overflow).
 * A batch without a sync may fill two words less the packer's residue (Specification, Selection and packing).
 * A register write acts one `hclk` cycle after its data phase, and only if the register file is still out of reset (Interface, AHB-Lite slave).
 * 1,044 spare cells are placed for metal-only fixes, and the nets above the clock gates are spaced.
@@ -55,6 +55,7 @@ The 880 MHz database is the 850 MHz database after ECO round 1, which added 4 sl
 ## Using it
 
 You need the machine's sign-off command `signoff`, which is the project's sign-off and the only judge of SIGNOFF PASS, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 kit of `$FLOW_HOME/platforms/asap7`, which is read in place.
+The release run's detailed route holds up to about 48 GB, so a machine of 48 GB needs swap space for it (runs r25 and r26).
 The test command, which CI runs, is `make ci`.
 It runs the self-test of the stage stamps, the reference model's self-test, `signoff run` of lock, design, bench, coverage and mutants, the four-state check on the RTL, the flow through global placement with the floorplan and scan check, the shift clock check on the placed database with its bad case, and `signoff run --early` on the placed database, and it ends with a line `N passed, N failed`.
 
@@ -95,9 +96,12 @@ Met on run r18's 850 MHz database (RTL `90efeb1`, flow `262bbee`), toward releas
 
 Open for release 1.2:
 
-* Neither database of the present RTL (`a3934d2`) is built yet, so nothing in the table below is known of it. Its release run, run r24 ([record](runs/r24_join_copy.rst)), is `make signoff` from a clean clone, and `make signoff` keeps every stage whose stamp matches, so a stopped run resumes at its first unfinished stage. Synthesis gave 144,831 cells (22,862 um2), placement 147,338 cells with setup +28.6 ps at SS (worst paths the packer's placed batch and the predictor's SRAM read) and hold -4.5 ps before the tree. The clock tree stage gave setup +13.6 ps at SS, and the global route +1.0 ps at SS on stream 0's predictor read from its SRAM, hold +19.7 ps at SS and -1.0 ps at FF before the post-route repair, no overflow and no tree pin over 60 ps. The run was stopped in the first pass of the detailed route (17,858 violations at 70%, 38.3 GB). At these stage times the release run takes longer than six hours. The detailed route, the 880 MHz round, the sign-off of both databases, the `shift` figures on the SE-pin constraints and the power are still to come.
+* Neither database of the present RTL (`6dbe617`) is built yet, so nothing in the table below is known of it. Its release run, run r26 ([record](runs/r25_r26_route_memory.rst)), is `make signoff` from a clean clone of `fc8df29`; `make signoff` keeps every stage whose stamp matches, so a stopped run resumes at its first unfinished stage. Synthesis gave 146,766 cells (23,102 um2) and placement 149,950 cells with setup +14.5 ps at SS. After the clock tree setup is -24.7 ps at SS on stream 0's predictor read from its SRAM and -1.7 ps on the selector's group sums, the rest met, hold +19.8 ps at SS and +7.4 ps at FF, and the `clk` skew 167.4 ps at SS before the post-route trim. Its global route, whose setup repair acts on those paths, had not ended when this was written. The `shift` figures on the SE-pin constraints, the power, the 880 MHz round and the sign-off of both databases are still to come.
+* The last layout run of the RTL before it, run r25 (RTL `a3934d2`, the same record), repeated run r24's figures through the global route: setup +1.0 ps at SS on stream 0's predictor read from its SRAM, hold +19.7 ps at SS and -1.0 ps at FF before the post-route repair, no overflow. Its detailed route was stopped once by the kernel for lack of memory and then ran again, reaching 9 router violations in its later iterations; its post-route stages did not run, so no routed figure of it is known.
+* The detailed route needs about 47 GB at its 10 threads (47.9 GB when the kernel stopped it for lack of memory in run r25), more than a machine of 48 GB holds beside anything else. Runs r25 and r26 ran with a 32 GiB swap file on the machine, which `make signoff` does not set up.
 * After placement (run r24) the eight FIFOs take 35,374 cells and 5,156 um2, the packer with its 256-bit batch 38,360 cells and 3,951 um2, the predictors 30,061 cells and 4,007 um2, and the selector 9,935 cells and 1,322 um2, of 147,338 cells and 19,639 um2 in all. The packer counts about 14,600 cells more than in run r22 (23,739), since the FIFOs' head and second outputs, which select among the front entries, feed its registers.
-* Two mutants survive the bench on the present RTL (`make function`, commit `49658e1`, RTL `a3934d2`): 29 of 30 and 19 of 20 are caught. Survivor 28 (`rtl/token_selector.sv:479`) is the reset mutant of earlier releases. Survivor 105 (`rtl/token_selector.sv:637`) makes `last_hit` always 0, which takes away the due overflow token's wait for a hit among the heads, as survivor 104 did on `3b2f542`, and no bench run shows a difference: in about 2,900 probe runs of eleven kinds of traffic on the RTL of `83fd2e2` the wait acted only at 32 nibbles a cycle or more and then only moved 1 to 3 of the start's drops between streams, so the bench judges none of them.
+* Three mutants survive the bench on the present RTL (`make function` in the CI run of commit `f1d77bb`): 28 of 30 and 19 of 20 are caught. Survivor 29 (`rtl/token_selector.sv:542`) is the reset mutant of earlier releases. Survivor 104 (`rtl/token_selector.sv:707`) makes `last_hit` always 0, which takes away the due overflow token's wait for a hit among the heads, and no bench run shows a difference: in about 2,900 probe runs of eleven kinds of traffic on the RTL of `83fd2e2` the wait acted only at 32 nibbles a cycle or more and then only moved 1 to 3 of the start's drops between streams, so the bench judges none of them. Survivor 8 (`rtl/status_sync.sv:84`) raises the `STATUS` sampling request again in the cycle after each sample without waiting for the acknowledge to fall, so a sample is copied every 2 `hclk` cycles instead of about 6 and `STATUS` shows a `CTRL` write's echo 3 to 4 `hclk` cycles after it instead of 5 to 10; the values stay fresh at 850 MHz since the core samples within three `clk` edges, less than an `hclk` period. The interface description gives only upper bounds for the `STATUS` lag, so no bench check can tell; run `disable` caught it only while the bench applied a `CTRL` write at its AHB completion, earlier than the interface lets it act.
+* At exactly 28 nibbles a cycle two streams that are behind can each make the other's head wait with their pair, so both pairs yield and both streams stay behind, a stream two entries behind has no spare credit, and a token can take 13 cycles. The cycle model (`0183dc3`) finds this in 5 of 3,000 random mixes of 26 to 30 nibbles a cycle, all with one hit stream beside two residual streams, and in the bench mix of one hit stream beside 12 and 13 nibbles at some enable phases, where the latency stays within 12 cycles (Interface, Overflow). The bench judges no such case at 13 cycles.
 * A bench built with `-GLANES=4` sets only the testbench's parameter, because the testbench does not pass `LANES` to the design (it also runs on netlists), so its runs drive the `LANES` = 6 design with the mixes of the `LANES` = 4 table. With the design's `LANES` set to 4 in a copy of `a3934d2`, runs `workload` (a token takes 15 cycles, against the 12 allowed) and `six_hits` (a header of stream 1 missing from the trace) fail, and the other ten runs pass. The throughput goal assumes `LANES` = 6 (Specification, Size and lanes), and only the `LANES` = 6 design is built.
 * The post-route clock trim now limits each delay cell by the setup slack that its registers launch, and the hold repair after it keeps the setup margin: on run r20's routed database (RTL `f30bc0d`) the repair's estimate reads setup +22.2 ps at SS after the repair, where the trim of `f2f90ac` left +3.5 ps, with 279 leaf buffers delayed against 760 (trial trim1, [record](runs/repair_trials.rst)). The route after it and the clock tree check on its extraction were not run, so the routed skew of the new trim is not known.
 
@@ -120,4 +124,4 @@ Open from releases 1.0 and 1.1, none of which fails a check:
 * A clock gate's own pin leads its registers by about 200 ps at SS, so the clock tree check judges the registers and reports each gate's lead.
 * The skew inside each gated branch, 60 to 94 ps, cost the worst `clk` path about 68 ps (run r08, release 1.0).
 * The main route leaves one M6 spacing marker beside a column of `VSS` via-stack pads, which the post-route route clears (runs r14 to r16).
-* The router needs about 38 GB even for a few changed nets (40.1 GB in run r16's ECO round), so no other large job can run beside a route.
+* The router needs about 38 GB even for a few changed nets (40.1 GB in run r16's ECO round, 102,929 cells), so no other large job can run beside a route.
