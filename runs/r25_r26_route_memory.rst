@@ -72,5 +72,9 @@ On the synthesized netlist, read with OpenSTA at SS without wires (flow variant 
      - running when this record was written
      -
 
+The placed database of run r26, drawn by ``flow/layout_image.py`` (units in colour as in run r24's picture):
+
+.. image:: r26_placed.png
+
 After placement the selector takes 12,375 cells and 1,590 um2 (run r24: 9,935 and 1,322), the packer 38,356 and 3,954, the FIFOs 35,254 and 5,153, and the predictors 30,341 and 4,032.
 The global route's setup repair is the next to act on the predictor read and the group sums; the post-route repair, the 880 MHz round and both sign-offs are still to come.
