@@ -41,8 +41,10 @@ Run r24 had read 38.3 GB at 70% of the same pass, so the router's memory grows t
 The machine's 47 GiB do not hold that peak beside anything else, so a 32 GiB swap file was added on the machine (not part of the repository), and ``make signoff`` was started again in the same build at 17:45 UTC.
 It kept the stages from synthesis to the global route, since their stamps matched, and ran the detailed route again.
 
-In the second try the first pass ended with 47,180 violations, and the optimization iterations brought them to 7,251, 3,888 (third), 11 and then 9, with the router at about 46 GB and up to 14 GiB of the swap file in use while run r26 and a CI run shared the machine.
-The numbers in this record after the route's first pass were read from the run's log; the stage had not ended when this record was written.
+In the second try the first pass ended with 47,180 violations, and the optimization iterations brought them to 7,251 and then to 9, which stayed through the 20th iteration, with the router at about 46 GB and up to 14 GiB of the swap file in use while run r26 and a CI run shared the machine.
+The stage took 7,252 s (1 h 57 min) with a peak of 47.8 GB; the 9 markers are left to the post-route stage's route.
+On the routed database with extracted parasitics setup is +21.4 ps at SS, hold +14.9 ps at SS and +0.2 ps at FF, and the ``clk`` skew 143.7 ps at SS (91.3 ps at FF) before the post-route trim, with one tree pin over 60 ps; 1,145,280 um of wire and 1,713,911 vias.
+Run r25 was then stopped before its post-route stage, so that the detailed route of run r26 would not share the machine's memory with another router.
 
 Run r26: the pair that yields
 -----------------------------

@@ -273,11 +273,11 @@ A record of each run that decided something is beside this table.
    * - r25
      - ``a3934d2``, ``make signoff`` from a clean clone of ``c92474e``
      - detailed route, stopped by the kernel for lack of memory at 47.9 GB in its first optimization iteration, then run again with a swap file (record ``r25_r26_route_memory.rst``)
-     - +13.6 (clock tree, SS); +1.0 (global route, SS)
-     - 0 (placement to global route)
-     - +19.7 SS, -1.0 FF (global route)
+     - +1.0 (global route, SS); +21.4 (detailed route, extracted, SS)
+     - 0 (placement to detailed route)
+     - +19.7 SS, -1.0 FF (global route); +14.9 SS, +0.2 FF (detailed route, extracted)
      - 0
-     - 9 router violations in the later iterations
+     - 9 router markers after 20 iterations
      - 144,831 synthesized
      - 22,862 (synthesis)
    * - r26

@@ -97,7 +97,7 @@ Met on run r18's 850 MHz database (RTL `90efeb1`, flow `262bbee`), toward releas
 Open for release 1.2:
 
 * Neither database of the present RTL (`6dbe617`) is built yet, so nothing in the table below is known of it. Its release run, run r26 ([record](runs/r25_r26_route_memory.rst)), is `make signoff` from a clean clone of `fc8df29`; `make signoff` keeps every stage whose stamp matches, so a stopped run resumes at its first unfinished stage. Synthesis gave 146,766 cells (23,102 um2) and placement 149,950 cells with setup +14.5 ps at SS. After the clock tree setup is -24.7 ps at SS on stream 0's predictor read from its SRAM and -1.7 ps on the selector's group sums, the rest met, hold +19.8 ps at SS and +7.4 ps at FF, and the `clk` skew 167.4 ps at SS before the post-route trim. Its global route, whose setup repair acts on those paths, had not ended when this was written. The `shift` figures on the SE-pin constraints, the power, the 880 MHz round and the sign-off of both databases are still to come.
-* The last layout run of the RTL before it, run r25 (RTL `a3934d2`, the same record), repeated run r24's figures through the global route: setup +1.0 ps at SS on stream 0's predictor read from its SRAM, hold +19.7 ps at SS and -1.0 ps at FF before the post-route repair, no overflow. Its detailed route was stopped once by the kernel for lack of memory and then ran again, reaching 9 router violations in its later iterations; its post-route stages did not run, so no routed figure of it is known.
+* The last layout run of the RTL before it, run r25 (RTL `a3934d2`, the same record), repeated run r24's figures through the global route: setup +1.0 ps at SS on stream 0's predictor read from its SRAM, hold +19.7 ps at SS and -1.0 ps at FF before the post-route repair, no overflow. Its detailed route was stopped once by the kernel for lack of memory and ran again in 1 h 57 min: 9 router markers left for the post-route route, and on extracted parasitics setup +21.4 ps at SS, hold +14.9 ps at SS and +0.2 ps at FF, with 143.7 ps of `clk` skew at SS before the post-route trim. Its post-route stage, the 880 MHz round and its sign-off did not run.
 * The detailed route needs about 47 GB at its 10 threads (47.9 GB when the kernel stopped it for lack of memory in run r25), more than a machine of 48 GB holds beside anything else. Runs r25 and r26 ran with a 32 GiB swap file on the machine, which `make signoff` does not set up.
 * After placement (run r24) the eight FIFOs take 35,374 cells and 5,156 um2, the packer with its 256-bit batch 38,360 cells and 3,951 um2, the predictors 30,061 cells and 4,007 um2, and the selector 9,935 cells and 1,322 um2, of 147,338 cells and 19,639 um2 in all. The packer counts about 14,600 cells more than in run r22 (23,739), since the FIFOs' head and second outputs, which select among the front entries, feed its registers.
 * Three mutants survive the bench on the present RTL (`make function` in the CI run of commit `f1d77bb`): 28 of 30 and 19 of 20 are caught. Survivor 29 (`rtl/token_selector.sv:542`) is the reset mutant of earlier releases. Survivor 104 (`rtl/token_selector.sv:707`) makes `last_hit` always 0, which takes away the due overflow token's wait for a hit among the heads, and no bench run shows a difference: in about 2,900 probe runs of eleven kinds of traffic on the RTL of `83fd2e2` the wait acted only at 32 nibbles a cycle or more and then only moved 1 to 3 of the start's drops between streams, so the bench judges none of them. Survivor 8 (`rtl/status_sync.sv:84`) raises the `STATUS` sampling request again in the cycle after each sample without waiting for the acknowledge to fall, so a sample is copied every 2 `hclk` cycles instead of about 6 and `STATUS` shows a `CTRL` write's echo 3 to 4 `hclk` cycles after it instead of 5 to 10; the values stay fresh at 850 MHz since the core samples within three `clk` edges, less than an `hclk` period. The interface description gives only upper bounds for the `STATUS` lag, so no bench check can tell; run `disable` caught it only while the bench applied a `CTRL` write at its AHB completion, earlier than the interface lets it act.
