@@ -71,12 +71,17 @@ On the synthesized netlist, read with OpenSTA at SS without wires (flow variant 
      - 3,603 s
      - setup -24.7 ps at SS on ``g_stream[0].u_predictor.s3_delta[39]`` from its SRAM, -1.7 ps on ``u_selector.group_sum[30]``, the rest met; hold +19.8 ps at SS and +7.4 ps at FF; ``clk`` skew 167.4 ps at SS, 2 tree pins over 60 ps (worst 73.8 ps); 2,051 hold buffers
    * - global route
-     - running when this record was written
+     - 2,093 s
+     - setup -26.2 ps at SS on ``g_stream[0].u_predictor.s3_delta[39]``, -14.8, -9.3 and -5.0 ps on ``u_selector.group_sum[30]``, ``[28]`` and ``[29]``, -2.5 ps on ``s3_delta[36]``, TNS -57.8 ps; hold +13.8 ps at SS and +1.5 ps at FF; ``clk`` skew 173.6 ps at SS, one tree pin over 60 ps (62.8 ps); 1,413,116 um of wire, no overflow; setup repair 1,145 s, ending at -25.8 ps
+   * - detailed route
+     - started at 20:02 UTC, alone on the machine
      -
 
+The worst path at the global route starts at the clock pin of stream 0's low predictor SRAM, whose clock arrives 442 ps after the source, and runs through 240 ps of read and the 40-bit subtraction into ``s3_delta``; the setup repair of the global route stage ended at -25.8 ps on it.
+The selector's group sums, at +188.5 ps on the synthesized netlist, lose 203 ps to placement, the tree and the wires.
 The placed database of run r26, drawn by ``flow/layout_image.py`` (units in colour as in run r24's picture):
 
 .. image:: r26_placed.png
 
 After placement the selector takes 12,375 cells and 1,590 um2 (run r24: 9,935 and 1,322), the packer 38,356 and 3,954, the FIFOs 35,254 and 5,153, and the predictors 30,341 and 4,032.
-The global route's setup repair is the next to act on the predictor read and the group sums; the post-route repair, the 880 MHz round and both sign-offs are still to come.
+The post-route repair is the next to act on the predictor read and the group sums; the 880 MHz round and both sign-offs are still to come.

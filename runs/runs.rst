@@ -282,11 +282,11 @@ A record of each run that decided something is beside this table.
      - 22,862 (synthesis)
    * - r26
      - ``6dbe617`` (the pair yields to a stream that is behind), ``make signoff`` from a clean clone of ``fc8df29``
-     - global route (record ``r25_r26_route_memory.rst``)
-     - +14.5 (placement); -24.7 (clock tree, SS)
-     - -0.026 (clock tree)
-     - -7.1 (placement); +19.8 SS, +7.4 FF (clock tree)
-     - not read
+     - detailed route started (record ``r25_r26_route_memory.rst``)
+     - +14.5 (placement); -24.7 (clock tree, SS); -26.2 (global route, SS)
+     - -0.026 (clock tree); -0.058 (global route)
+     - -7.1 (placement); +19.8 SS, +7.4 FF (clock tree); +13.8 SS, +1.5 FF (global route)
+     - 0
      - not run
      - 146,766 synthesized; 149,950 placed
      - 23,102 (synthesis)

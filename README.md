@@ -96,7 +96,7 @@ Met on run r18's 850 MHz database (RTL `90efeb1`, flow `262bbee`), toward releas
 
 Open for release 1.2:
 
-* Neither database of the present RTL (`6dbe617`) is built yet, so nothing in the table below is known of it. Its release run, run r26 ([record](runs/r25_r26_route_memory.rst)), is `make signoff` from a clean clone of `fc8df29`; `make signoff` keeps every stage whose stamp matches, so a stopped run resumes at its first unfinished stage. Synthesis gave 146,766 cells (23,102 um2) and placement 149,950 cells with setup +14.5 ps at SS. After the clock tree setup is -24.7 ps at SS on stream 0's predictor read from its SRAM and -1.7 ps on the selector's group sums, the rest met, hold +19.8 ps at SS and +7.4 ps at FF, and the `clk` skew 167.4 ps at SS before the post-route trim. Its global route, whose setup repair acts on those paths, had not ended when this was written. The `shift` figures on the SE-pin constraints, the power, the 880 MHz round and the sign-off of both databases are still to come.
+* Neither database of the present RTL (`6dbe617`) is built yet, so nothing in the table below is known of it. Its release run, run r26 ([record](runs/r25_r26_route_memory.rst)), is `make signoff` from a clean clone of `fc8df29`; `make signoff` keeps every stage whose stamp matches, so a stopped run resumes at its first unfinished stage. Synthesis gave 146,766 cells (23,102 um2) and placement 149,950 cells with setup +14.5 ps at SS. After the clock tree setup is -24.7 ps at SS on stream 0's predictor read from its SRAM and -1.7 ps on the selector's group sums, the rest met, hold +19.8 ps at SS and +7.4 ps at FF, and the `clk` skew 167.4 ps at SS before the post-route trim. After the global route setup is -26.2 ps at SS on the same predictor read and -14.8 ps on the group sums (TNS -57.8 ps), hold +13.8 ps at SS and +1.5 ps at FF, with no overflow; the post-route repair has not run on it, so setup at 850 MHz is not met yet. The `shift` figures on the SE-pin constraints, the power, the 880 MHz round and the sign-off of both databases are still to come.
 * The last layout run of the RTL before it, run r25 (RTL `a3934d2`, the same record), repeated run r24's figures through the global route: setup +1.0 ps at SS on stream 0's predictor read from its SRAM, hold +19.7 ps at SS and -1.0 ps at FF before the post-route repair, no overflow. Its detailed route was stopped once by the kernel for lack of memory and ran again in 1 h 57 min: 9 router markers left for the post-route route, and on extracted parasitics setup +21.4 ps at SS, hold +14.9 ps at SS and +0.2 ps at FF, with 143.7 ps of `clk` skew at SS before the post-route trim. Its post-route stage, the 880 MHz round and its sign-off did not run.
 * The detailed route needs about 47 GB at its 10 threads (47.9 GB when the kernel stopped it for lack of memory in run r25), more than a machine of 48 GB holds beside anything else. Runs r25 and r26 ran with a 32 GiB swap file on the machine, which `make signoff` does not set up.
 * After placement (run r24) the eight FIFOs take 35,374 cells and 5,156 um2, the packer with its 256-bit batch 38,360 cells and 3,951 um2, the predictors 30,061 cells and 4,007 um2, and the selector 9,935 cells and 1,322 um2, of 147,338 cells and 19,639 um2 in all. The packer counts about 14,600 cells more than in run r22 (23,739), since the FIFOs' head and second outputs, which select among the front entries, feed its registers.
