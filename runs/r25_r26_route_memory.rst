@@ -74,8 +74,8 @@ On the synthesized netlist, read with OpenSTA at SS without wires (flow variant 
      - 2,093 s
      - setup -26.2 ps at SS on ``g_stream[0].u_predictor.s3_delta[39]``, -14.8, -9.3 and -5.0 ps on ``u_selector.group_sum[30]``, ``[28]`` and ``[29]``, -2.5 ps on ``s3_delta[36]``, TNS -57.8 ps; hold +13.8 ps at SS and +1.5 ps at FF; ``clk`` skew 173.6 ps at SS, one tree pin over 60 ps (62.8 ps); 1,413,116 um of wire, no overflow; setup repair 1,145 s, ending at -25.8 ps
    * - detailed route
-     - started at 20:02 UTC, alone on the machine
-     -
+     - started at 20:02 UTC, alone on the machine, and not ended when this record was written
+     - no violation at 20% of the first pass; the stamps of synthesis to the global route are kept, so ``make signoff`` from the same flow inputs resumes at the detailed route
 
 The worst path at the global route starts at the clock pin of stream 0's low predictor SRAM, whose clock arrives 442 ps after the source, and runs through 240 ps of read and the 40-bit subtraction into ``s3_delta``; the setup repair of the global route stage ended at -25.8 ps on it.
 The selector's group sums, at +188.5 ps on the synthesized netlist, lose 203 ps to placement, the tree and the wires.
