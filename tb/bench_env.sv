@@ -31,6 +31,11 @@ class bench_env;
   } ctrl_change_t;
   ctrl_change_t ctrl_changes[$];
 
+  // Times of the latest clk and hclk edges
+  real clk_edge_at;
+  real clk_period;
+  real hclk_edge_at;
+
   // Core reset
   bit rst_level;
   int rst_left;
@@ -64,6 +69,8 @@ class bench_env;
   // One clk edge: sample, check, and choose the inputs for the next edge
   function void clk_edge(bit rst_n, tap_t [STREAMS-1:0] taps, atb_out_t atb, atb_in_t atb_in,
                          output tap_t [STREAMS-1:0] next_taps, output atb_in_t next_atb, output bit next_rst_n);
+    clk_period = $realtime - clk_edge_at;
+    clk_edge_at = $realtime;
     core_reset_edge(rst_n);
     ctrl_edge();
     for (int s = 0; s < STREAMS; s++)
@@ -111,6 +118,8 @@ class bench_env;
 
   // One hclk edge
   function void hclk_edge(bit hresetn, bit ready, bit readyout, logic [31:0] rdata, bit resp);
+    hclk_edge_at = $realtime;
+
     // Start the clk count of CTRL writes completed at the previous hclk edge
     foreach (ctrl_changes[i])
       if (!ctrl_changes[i].timed && ctrl_changes[i].hclk_edge <= hcycle) begin

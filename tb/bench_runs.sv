@@ -1924,12 +1924,12 @@ class bench_runs;
       end
     end
 
-    // Three hit streams beside 14 and 9 nibbles, 32 nibbles a cycle, at each phase of the enable from 1 to 8
-    // cycles after the taps start. Five streams at full rate need five lanes, so builds of 4 lanes leave it out.
+    // Three hit streams beside 14 and 9 nibbles, 32 nibbles a cycle, with the CTRL write 1 to 12 cycles after the
+    // taps start. Five streams at full rate need five lanes, so builds of 4 lanes leave it out.
     if (lanes >= 5) begin
       int streams[$] = '{0, 7, 6, 5, 2};
       int lengths[$] = '{3, 3, 3, 14, 9};
-      for (int phase = 1; phase <= 8; phase++)
+      for (int phase = 1; phase <= 12; phase++)
         full_rate_mix(streams, lengths, phase);
     end
 
@@ -1945,6 +1945,7 @@ class bench_runs;
   // in full words only, so every traced token of the window must be timed.
   task full_rate_mix(int streams[$], int lengths[$], int phase = 0);
     longint unsigned enable_at;
+    longint unsigned acts_at;
     longint unsigned dropped;
     logic [7:0] mask = 0;
     int residual_streams = 0;
@@ -1955,6 +1956,19 @@ class bench_runs;
     string mix;
 
     start_trace(0);
+
+    // Start the taps where the write that follows phase cycles later acts at a cycle of phase - 1 modulo 8, so
+    // that phases 1 to 8 enable the streams with each stream in turn leading the round-robin order. The write
+    // waits for an hclk edge, which would otherwise leave some of those eight cycles out.
+    if (phase > 0) begin
+      hclk_wait(2);
+      clk_wait(1);
+      acts_at = ctrl_acts_at(phase);
+      while (acts_at == 0 || acts_at % 8 != (phase - 1) % 8) begin
+        clk_wait(1);
+        acts_at = ctrl_acts_at(phase);
+      end
+    end
 
     // Set the sources and name the mix
     for (int s = 0; s < STREAMS; s++)
@@ -1985,7 +1999,11 @@ class bench_runs;
     enable_at = cycle;
     dropped = dropped_total();
     wait_until(enable_at + 2900);
-    note($sformatf("%s: start of %0d streams dropped %0d headers", mix, streams.size(), dropped_total() - dropped));
+    if (phase > 0 && sb.enable_cycle[streams[0]] != acts_at)
+      fail($sformatf("bench: %s: the CTRL write acted at cycle %0d, %0d expected", mix, sb.enable_cycle[streams[0]],
+                     acts_at));
+    note($sformatf("%s: start of %0d streams at cycle %0d dropped %0d headers", mix, streams.size(),
+                   sb.enable_cycle[streams[0]], dropped_total() - dropped));
     full_rate_window("W1", mix, enable_at, 3000, streams.size());
 
     // Sync request
@@ -2009,6 +2027,24 @@ class bench_runs;
 
     stop_streams();
   endtask
+
+  // Cycle at which bench_env applies a CTRL write queued at the clk edge the given number of cycles after this
+  // one: the AHB master takes it at the next hclk edge, and it acts at the third clk edge after the hclk edge
+  // three edges later. Returns 0 where a clk edge and an hclk edge that decide the count meet, since their order
+  // is then free. The AHB master must have been idle for an hclk cycle.
+  function longint unsigned ctrl_acts_at(int cycles);
+    real queued = env.clk_edge_at + cycles * env.clk_period;
+    real taken = env.hclk_edge_at;
+    real edges;
+    while (taken < queued - 0.001)
+      taken += 4.0;
+    if (taken < queued + 0.001)
+      return 0;
+    edges = (taken + 12.0 - queued) / env.clk_period;
+    if (edges - $floor(edges) < 0.001 || edges - $floor(edges) > 0.999)
+      return 0;
+    return cycle + longint'(cycles) + longint'($floor(edges)) + 3;
+  endfunction
 
   // Judge one kilocycle of a full-rate mix from the given cycle after the enable
   task full_rate_window(string window, string mix, longint unsigned enable_at, int start, int streams);

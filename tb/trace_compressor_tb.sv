@@ -9,7 +9,7 @@ module trace_compressor_tb;
 
   // Lanes of the build under test, which a netlist no longer shows
   parameter int LANES = 6;
-  localparam int WATCHDOG_US = 400;
+  localparam int WATCHDOG_US = 500;
 
   // Clocks and resets
   logic clk = 0;
