@@ -296,11 +296,12 @@ The mixes are:
 * five hit streams beside one of 11, 13 or 17 nibbles, and four beside two of 8 and 9 or of 8 and 8 nibbles, on streams 0 to 5,
 * two hit streams beside two of 11 nibbles, on streams 0 to 3,
 * one hit stream beside two of 12 and 13, 10 and 15, 12 and 14, or 13 and 16 nibbles, on streams 7, 5 and 6 and on streams 3, 1 and 2,
-* three hit streams, 0, 7 and 6, beside one of 14 nibbles on stream 5 and one of 9 nibbles on stream 2, 32 nibbles a cycle, enabled at each of the eight phases of the round-robin order.
+* three hit streams, 0, 7 and 6, beside one of 14 nibbles on stream 5 and one of 9 nibbles on stream 2, 32 nibbles a cycle, with the ``CTRL`` write 1 to 12 cycles after the taps start, so that each stream in turn leads the round-robin order at the enable.
 
 In these mixes the start drops 0 to 30 headers, the sync request 0 to 41 and the flush 0 to 3, and the latest token in a judged kilocycle takes 10 to 12 cycles: 11 at 26 and 29 nibbles a cycle, 10 to 12 at 28, and 11 to 12 at 32.
 The cycle model (``model/cycle_model.py`` at ``0183dc3``), run on random mixes of 2 to 6 streams of hits or of residual tokens of 8 to 17 nibbles, each at two enable phases with a sync request 4,500 cycles after the enable, finds no drop in the same kilocycles and every token within 12 cycles in 1,000 mixes of exactly 32 nibbles a cycle and in 2,995 of 3,000 mixes of 26 to 30.
 In the other 5, all at exactly 28 nibbles a cycle with one hit stream beside two residual streams, two streams that are behind each make the other's head wait with their pair, so both pairs yield, both streams stay behind, and a token takes 13 cycles.
+The bench finds the same with one hit stream beside 12 and 13 nibbles on streams 1, 3 and 4 (``CTRL`` 0x1a) and beside 11 and 14 nibbles on streams 3, 5 and 6 (0x68): with the ``CTRL`` write 1 to 12 cycles after the taps start, a token takes 13 cycles at 5 and 7 of the 12 starts (run ``six_hits`` with these mixes added, on ``6dbe617``).
 A stream alone at full rate drops no header at a periodic restart (run ``single_stream``).
 Dropped headers never reach the stream's contexts, so a decoder stays in step across a drop.
 

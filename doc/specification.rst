@@ -398,7 +398,3 @@ The RTL in ``rtl/`` is frozen at commit ``6dbe617``.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit message must give that reason.
 
 The first freeze, at ``c5aa8fd``, held releases 1.0 and 1.1.
-It was lifted for the SRAM clock gates and the input hold of the SRAM wrapper (Clock gating and scan), because the sign-off power report of release 1.1 gave 61.7 of its 92.3 mW to the macros' clock pins.
-It was lifted again for failing bench runs: the register file's held write (``f30bc0d``, run ``hreset``), the overflow token's place and the catch-up of a stream that falls behind at full rate (``f980125``, ``4d8c642``, ``da5721c``, ``89179ea`` and ``fdb3db2``, run ``six_hits``; Credits and FIFO depth), the batch of two words less the residue (``5af960a`` and ``93dd9c6``, run ``six_hits``; Selection and packing), and the pair and the overflow token's room (``85c075a``, ``80b127f`` and ``3b2f542``, run ``six_hits``; Credits and FIFO depth).
-It was lifted once more for the setup of the selector's group sums after placement (run r23), which ``a3934d2`` shortens by forming the join decision in the selector's copy.
-It was lifted once more for a token of 13 cycles at exactly 32 nibbles a cycle (run ``six_hits``), which ``6dbe617`` mends by letting the lead's pair yield to a stream that is behind (Credits and FIFO depth).
