@@ -9,8 +9,10 @@ Release 1.2
 -----------
 
 Release 1.2 is in preparation on main and has not been signed off.
-It gates each SRAM pair's clocks by its port enables and holds the idle ports' inputs, which moved the RTL freeze to ``90efeb1``, adds spare-cell groups for metal-only fixes, and gives the nets above the clock gates a spacing rule.
-Run r18 (runs/r18_release12_candidate.rst) built its 850 MHz database stage by stage: sign-off power 75.15 mW on the sign-off workload and 39.39 mW in the idle window, 2.32 mW of it in the macros (estimates), with 1,044 spare cells within 14.8 um of every cell.
+Its RTL is frozen at ``6dbe617``.
+It gates each SRAM pair's clocks by its port enables and holds the idle ports' inputs, lets a stream that falls behind at full rate catch up with eight credits, joined entries and the lead's pair, takes a register write one ``hclk`` cycle after its data phase and only out of reset, adds spare-cell groups for metal-only fixes, gives the nets above the clock gates a spacing rule, and times the ``shift`` mode with ``scan_en``'s 1 held on the scan flops' SE pins.
+Its release run, run r27 (``runs/r27_release_run.rst``), reached the detailed route, with setup at SS of -18.7 ps after the global route on stream 0's predictor read from its SRAM.
+Run r18 (``runs/r18_release12_candidate.rst``) built an 850 MHz database of an earlier RTL, ``90efeb1``: sign-off power 75.15 mW on the sign-off workload and 39.39 mW in the idle window, 2.32 mW of it in the macros (estimates), with 1,044 spare cells within 14.8 um of every cell.
 Its ``clk`` register skew of 64.6 ps at SS and three tree pins up to 94.5 ps fail the clock tree check, and its 880 MHz round was not run.
 
 Release 1.1

@@ -290,3 +290,13 @@ A record of each run that decided something is beside this table.
      - not run
      - 146,766 synthesized; 149,950 placed
      - 23,102 (synthesis)
+   * - r27
+     - ``6dbe617``, the stages of ``make signoff`` from a clean clone of ``a637fe3``
+     - detailed route, not ended when recorded (7,189 violations after the first optimization iteration) (record ``r27_release_run.rst``)
+     - +14.5 (placement); -24.7 (clock tree, SS); -18.7 (global route, SS)
+     - -0.026 (clock tree); -0.054 (global route)
+     - -7.1 (placement); +19.8 SS, +7.4 FF (clock tree); +12.4 SS, +5.3 FF (global route)
+     - 0
+     - not read
+     - 146,766 synthesized; 149,950 placed; 156,399 after the global route
+     - 23,102 (synthesis)

@@ -11,9 +11,16 @@ The present release is 1.1, commit `bbb33c3`, and both of its databases are **si
 Its one `make signoff` from a clean checkout, run r16 ([record](runs/r16_signoff.rst)), ended in SIGNOFF PASS on the 850 MHz database (28 passed) and on the 880 MHz database (29 passed), with the final checks 9 of 9 on each, after 5 h 06 min, with `signoff/pending` empty.
 Release 1.0 is commit `4892762`, run r10 ([record](runs/r09_release.rst)), rebuilt to its final database as run r17 ([record](runs/r17_release10_rebuild.rst)).
 Both stay buildable from their commits, and the [release history](doc/releases.rst) keeps each release's figures.
+The table below is release 1.1's.
 
-Main holds release 1.2, which is not signed off, and the table below is release 1.1's.
-Release 1.2 (RTL frozen at `6dbe617`) differs from release 1.1 in these points:
+Release 1.1 lacks three things that main holds:
+
+* Streams at full rate whose tokens fill the trace word can drop headers for good. A head that waits leaves a backlog that only a drop clears, the drop breaks the stride so that the stream's next token is a longer residual token, and the overflow token takes room in the word, so the next head waits too.
+* A register write whose address phase meets the first `hclk` edge at which `hresetn` is 0 is taken, with whatever the write data bus holds at the next edge. A filter, `TRACE_ID` or `SYNC_INTERVAL`, which the reset must keep, can then be overwritten, and a `CTRL` write enables streams for one `hclk` cycle.
+* Its `shift` constraints hold `scan_en` at 1 on the port, which stops the clock arcs of the stream clock gates. Its `shift` figures therefore time only the registers outside the stream gates (about one `clk` register in seven), and the scan ports of the chains that start or end behind a gate are timed in no mode.
+
+Main holds release 1.2, with the RTL frozen at `6dbe617`, which is not signed off.
+It differs from release 1.1 in these points:
 
 * Each SRAM pair's read and write clocks are gated by its port enables, and the idle ports' inputs are held (Specification, Clock gating and scan).
 * Each stream has eight token credits and FIFO entries. A stream that falls behind at full rate catches up, a stream of hits by joining its next tokens into one FIFO entry and any stream by taking its head and the entry behind it together when it leads the round-robin order and no other stream that is behind waits for them. The overflow token goes beside the heads only when every head is taken (Specification, Credits and FIFO depth; Interface, Overflow).
@@ -22,10 +29,10 @@ Release 1.2 (RTL frozen at `6dbe617`) differs from release 1.1 in these points:
 * 1,044 spare cells are placed for metal-only fixes, and the nets above the clock gates are spaced.
 * The `shift` constraints hold `scan_en`'s 1 on the scan flops' SE pins, so every scan path, the scan ports of every chain among them, is timed (own check `make shift-clocks`).
 
-Run r18 ([record](runs/r18_release12_candidate.rst)) built an 850 MHz database from the RTL of `90efeb1`, before the eight credits, the joined entries and the held register write: sign-off power 75.15 mW on the sign-off workload (release 1.1: 92.31 mW) and 39.39 mW in the idle window (`signoff/trace_compressor_idle.toml`), 2.32 mW of it in the macros, both estimates.
-Its sign-off passed 28 checks and failed only `record`, whose figures are release 1.1's, and its own final checks failed the clock tree (64.6 ps of `clk` register skew at SS, 94.5 ps at a tree pin).
-Both misses stand in `signoff/pending` with their figures.
-The `shift` hold figures of release 1.1 in the table below time only the registers outside the stream gates, about one `clk` register in seven.
+Release 1.2's release run is run r27 ([record](runs/r27_release_run.rst)), the stages of `make signoff` from a clean clone of `a637fe3`, whose flow inputs main keeps, so that a checkout of main with the run's build resumes it at its first unfinished stage.
+It built the placed database (149,950 cells, setup +14.5 ps at SS), the clock tree and the global route, and its detailed route had not ended when this was written: 47,938 violations after the first pass and 7,189 after the first optimization iteration, in 1 h 32 min at up to 47.7 GB with swap in use, like run r25's 47,180 and 7,251.
+After the global route setup is -18.7 ps at SS on stream 0's predictor read from its SRAM and -15.7 ps on the selector's group sums (TNS -54.1 ps), hold +12.4 ps at SS and +5.3 ps at FF, and the `clk` skew 175.6 ps at SS before the post-route trim, with no overflow.
+The post-route repair, the final database, the 880 MHz round, both sign-offs, the `shift` figures on the SE-pin constraints, the power and the hand-off views have not run, so nothing in the table below is known of `6dbe617`.
 
 ## Targets and results
 
@@ -79,49 +86,25 @@ The project's scripts in `scripts/` cover what the sign-off command does not: th
 Each has been seen to fail on a bad input kept in `tests/cases/`, and a miss stands in `signoff/pending` under a key without a colon.
 On run r16 they passed 9 of 9 steps on each database (the spare check came later), and on release 1.0's final database (run r17) the clock tree check and hold buffer count fail.
 
-## Closed and open
+## Open items
 
-Closed:
+Release 1.2:
 
-* Both databases of `bbb33c3` were signed off in one `make signoff` without a stop (run r16).
-* Release 1.1's clock tree meets the clock tree check and hold buffer count on both databases, where release 1.0 reads 64.2 ps of skew, 95.5 ps at its worst tree pin and 5,109 hold buffers (run r17).
-* A whole trial ECO round at 920 MHz on a copy of run r16's database, with the round scripts of `1b156b6`, touched 137 instances (0.13%) and passed its count and `equiv` ([record](runs/eco_trial.rst)).
+* Neither database of `6dbe617` is finished, so the 880 MHz round, the sign-off of both databases, the `shift` figures on the SE-pin constraints, the power and the hand-off views are still to come (run r27 above).
+* Setup at SS after the global route of run r27 is -18.7 ps on stream 0's predictor read from its SRAM (`g_stream[0].u_predictor.s3_delta[39]`) and -15.7 ps on the selector's group sums (`u_selector.group_sum[30]`). The pair of SRAMs that stream 0's predictor reads lies far from its stream's tree, and its read clock passes the stream gate, three repeaters of the predictor's clock wire, the read gate and its pin buffer, so it arrives about 112 ps after the clock of the capturing registers (run r27's tree with placement parasitics). The read takes 240 ps and the 40-bit subtraction the rest. The global route's setup repair and a trial of the same repair with SLVT cells allowed (on run r27's global route) made no move on that path.
+* At exactly 28 nibbles a cycle a token can take 13 cycles, against the 12 of Interface, Words. With one hit stream beside two residual streams that are both behind, each residual stream's head makes the other's pair yield, so neither catches up, and a stream two entries behind holds a token a 13th cycle. Run `six_hits` with one hit stream beside 12 and 13 nibbles (streams 1, 3 and 4, `CTRL` 0x1a) and beside 11 and 14 nibbles (streams 3, 5 and 6, 0x68), with the `CTRL` write 1 to 12 cycles after the taps start, gives 13 cycles at 5 and 7 of the 12 starts on `6dbe617` at the default seed, and three more such mixes, found by a bench scan of 210, give it at one of 8 starts. The bench on main does not hold these mixes. The cycle model (`0183dc3`) finds the same in 5 of 3,000 random mixes of 26 to 30 nibbles a cycle, all with one hit stream beside two residual streams.
+* A probe of the cycle model with the flush's pad cycle added, which the model on main leaves out, gives 13 cycles after a flush in 2 of 2,000 random mixes at exactly 32 nibbles a cycle (hits on streams 4 and 1 beside 17 and 9 nibbles on streams 0 and 7, and hits on streams 4 and 2 beside 10 and 16 nibbles on streams 0 and 1). The bench runs neither mix.
+* Three mutants survive the bench (`make function` on commit `1e02bf4`): 28 of 30 and 19 of 20 are caught. Survivor 29 (`rtl/token_selector.sv:542`) shows only after a reset shorter than the required 8 cycles. Survivor 104 (`rtl/token_selector.sv:707`) makes `last_hit` always 0, which takes away the due overflow token's wait for a hit among the heads; in about 2,900 probe runs on the RTL of `83fd2e2` the wait acted only at 32 nibbles a cycle or more, and then only moved 1 to 3 of the start's drops between streams. Survivor 8 (`rtl/status_sync.sv:84`) raises the `STATUS` sampling request again in the cycle after each sample, so `STATUS` shows a `CTRL` write's echo 3 to 4 `hclk` cycles after it instead of 5 to 10, which the interface's upper bounds allow.
+* A bench built with `-GLANES=4` sets only the testbench's parameter, since the testbench does not pass `LANES` to the design. With the design's `LANES` set to 4 in a copy of `a3934d2`, runs `workload` (a token of 15 cycles) and `six_hits` (a header of stream 1 missing) fail. Only the `LANES` = 6 design is built, and the throughput goal assumes it (Specification, Size and lanes).
+* The detailed route holds up to about 48 GB at its 10 threads (47.9 GB in run r25), more than a machine of 48 GB holds beside anything else, so it needs swap space, which `make signoff` does not set up.
+* `signoff/pending` holds two rows from run r18 (RTL `90efeb1`): `record` power, whose figure is release 1.1's, and the clock tree check (64.6 ps of `clk` register skew at SS, 3 tree pins up to 94.5 ps). On run r18's routed database the post-route trim of `flow/clock_trim.tcl` gave 49.2 ps ([run r19](runs/r19_clock_trim.rst)); no database of `6dbe617` has reached it.
+* `eco/round1_changes.txt` is the change list of release 1.1's round 1 (run r16, commit `bbb33c3`). The next `make signoff` writes the new database's list in its place. The trial ECO round at 920 MHz runs at `1b156b6` ([record](runs/eco_trial.rst)).
 
-Met on run r18's 850 MHz database (RTL `90efeb1`, flow `262bbee`), toward release 1.2 (estimates on the typical-only SRAM view where power):
-
-* Sign-off power 75.15 mW on the sign-off workload, within 80.0 mW; macros 44.48 mW (release 1.1: 61.66 mW).
-* Idle power 39.39 mW with 2.32 mW in the macros, within 3.0 mW (release 1.1: 104.29 and 66.46 mW); the clock network takes 13.30 mW and the stream registers 12.64 mW of it.
-* Sign-off `slack` in both modes at SS and FF with the SRAM gates' enables and the input hold; `equiv` and `rtl` prove all 2,628 macro inputs.
-* 1,044 spare cells in 116 groups (1.0% of 104,951 cells), every cell within 14.8 um of a complete group; the scan checks count the spares apart.
-
-Open for release 1.2:
-
-* Neither database of the present RTL (`6dbe617`) is built yet, so nothing in the table below is known of it. Its release run, run r26 ([record](runs/r25_r26_route_memory.rst)), is `make signoff` from a clean clone of `fc8df29`; `make signoff` keeps every stage whose stamp matches, so a stopped run resumes at its first unfinished stage. Synthesis gave 146,766 cells (23,102 um2) and placement 149,950 cells with setup +14.5 ps at SS. After the clock tree setup is -24.7 ps at SS on stream 0's predictor read from its SRAM and -1.7 ps on the selector's group sums, the rest met, hold +19.8 ps at SS and +7.4 ps at FF, and the `clk` skew 167.4 ps at SS before the post-route trim. After the global route setup is -26.2 ps at SS on the same predictor read and -14.8 ps on the group sums (TNS -57.8 ps), hold +13.8 ps at SS and +1.5 ps at FF, with no overflow; the post-route repair has not run on it, so setup at 850 MHz is not met yet. The `shift` figures on the SE-pin constraints, the power, the 880 MHz round and the sign-off of both databases are still to come.
-* The last layout run of the RTL before it, run r25 (RTL `a3934d2`, the same record), repeated run r24's figures through the global route: setup +1.0 ps at SS on stream 0's predictor read from its SRAM, hold +19.7 ps at SS and -1.0 ps at FF before the post-route repair, no overflow. Its detailed route was stopped once by the kernel for lack of memory and ran again in 1 h 57 min: 9 router markers left for the post-route route, and on extracted parasitics setup +21.4 ps at SS, hold +14.9 ps at SS and +0.2 ps at FF, with 143.7 ps of `clk` skew at SS before the post-route trim. Its post-route stage, the 880 MHz round and its sign-off did not run.
-* The detailed route needs about 47 GB at its 10 threads (47.9 GB when the kernel stopped it for lack of memory in run r25), more than a machine of 48 GB holds beside anything else. Runs r25 and r26 ran with a 32 GiB swap file on the machine, which `make signoff` does not set up.
-* After placement (run r24) the eight FIFOs take 35,374 cells and 5,156 um2, the packer with its 256-bit batch 38,360 cells and 3,951 um2, the predictors 30,061 cells and 4,007 um2, and the selector 9,935 cells and 1,322 um2, of 147,338 cells and 19,639 um2 in all. The packer counts about 14,600 cells more than in run r22 (23,739), since the FIFOs' head and second outputs, which select among the front entries, feed its registers.
-* Three mutants survive the bench on the present RTL (`make function` in the CI run of commit `f1d77bb`): 28 of 30 and 19 of 20 are caught. Survivor 29 (`rtl/token_selector.sv:542`) is the reset mutant of earlier releases. Survivor 104 (`rtl/token_selector.sv:707`) makes `last_hit` always 0, which takes away the due overflow token's wait for a hit among the heads, and no bench run shows a difference: in about 2,900 probe runs of eleven kinds of traffic on the RTL of `83fd2e2` the wait acted only at 32 nibbles a cycle or more and then only moved 1 to 3 of the start's drops between streams, so the bench judges none of them. Survivor 8 (`rtl/status_sync.sv:84`) raises the `STATUS` sampling request again in the cycle after each sample without waiting for the acknowledge to fall, so a sample is copied every 2 `hclk` cycles instead of about 6 and `STATUS` shows a `CTRL` write's echo 3 to 4 `hclk` cycles after it instead of 5 to 10; the values stay fresh at 850 MHz since the core samples within three `clk` edges, less than an `hclk` period. The interface description gives only upper bounds for the `STATUS` lag, so no bench check can tell; run `disable` caught it only while the bench applied a `CTRL` write at its AHB completion, earlier than the interface lets it act.
-* At exactly 28 nibbles a cycle two streams that are behind can each make the other's head wait with their pair, so both pairs yield and both streams stay behind, a stream two entries behind has no spare credit, and a token can take 13 cycles. The cycle model (`0183dc3`) finds this in 5 of 3,000 random mixes of 26 to 30 nibbles a cycle, all with one hit stream beside two residual streams, and in the bench mix of one hit stream beside 12 and 13 nibbles at some enable phases, where the latency stays within 12 cycles (Interface, Overflow). The bench judges no such case at 13 cycles.
-* A bench built with `-GLANES=4` sets only the testbench's parameter, because the testbench does not pass `LANES` to the design (it also runs on netlists), so its runs drive the `LANES` = 6 design with the mixes of the `LANES` = 4 table. With the design's `LANES` set to 4 in a copy of `a3934d2`, runs `workload` (a token takes 15 cycles, against the 12 allowed) and `six_hits` (a header of stream 1 missing from the trace) fail, and the other ten runs pass. The throughput goal assumes `LANES` = 6 (Specification, Size and lanes), and only the `LANES` = 6 design is built.
-* The post-route clock trim now limits each delay cell by the setup slack that its registers launch, and the hold repair after it keeps the setup margin: on run r20's routed database (RTL `f30bc0d`) the repair's estimate reads setup +22.2 ps at SS after the repair, where the trim of `f2f90ac` left +3.5 ps, with 279 leaf buffers delayed against 760 (trial trim1, [record](runs/repair_trials.rst)). The route after it and the clock tree check on its extraction were not run, so the routed skew of the new trim is not known.
-
-Open from run r18 (flow `262bbee`; the two fixes since are in `3eda04a`):
-
-* The `clk` register skew is 64.6 ps at SS against 50 ps on run r18. The stream branch means lie 36.2 ps apart on its final database although the tree stage balances them to 11.8 ps, and streams 2 and 6 spread 45.1 and 42.4 ps inside. The post-route repair now trims the tree on the extracted wires (`flow/clock_trim.tcl`, `9ce186a`); on run r18's routed database it gave 49.4 ps in its first version and 49.2 ps in the present one ([run r19](runs/r19_clock_trim.rst)), but the present version cost setup: +4.7 ps at SS, since the hold repair after it put a 130 ps delay cell on the `atb_ready` path. No run from a clean checkout has used the trim.
-* The global route's slew repair shared the trace buffer's read pin buffer behind its gate (94.5 ps at SS). The flow no longer does so, which a global route from run r18's tree showed, but no route has followed.
-* The SRAM gate, its pin buffer and the driver take 125 to 200 ps, so the pairs of streams 0, 2 and 4, 136 to 169 um from their stream's tree, are clocked up to 42.6 ps after their registers, against the intended 30 ps ahead.
-* Setup at SS is +32.6 ps, 1.3 ps under release 1.1's +33.9 ps, and the 880 MHz round, its sign-off and a `make signoff` from a clean checkout have not run.
-* `rtl` leaves 44 compare points on random cycles (release 1.1: 13).
-
-Open from releases 1.0 and 1.1, none of which fails a check:
+Releases 1.0 and 1.1, none of which fails a check:
 
 * The SRAM has only a typical timing view, so SRAM timing, power and IR drop are estimates, the 880 MHz setup of run r16 among them.
 * `drc` judges 87 of the die's 435 windows, and `lvs` extracts no device, since the kit has no LVS deck (runs r10 and r15).
-* 13 compare points of `rtl` rest on random cycles (run r16; 31 in run r10).
-* Mutant 27 (`rtl/token_selector.sv:358`) survives, since it shows only after a reset shorter than the required 8 cycles (run r16).
-* The `clk` register skew at SS is 48.6 ps at 850 MHz and 49.3 ps at 880 MHz, 1.4 and 0.7 ps inside the target (runs r14 to r16). Its 5.3 ps over run r13 comes from coupling on the net that feeds the gated part of the tree (run r14).
-* The SRAM clock pins lie from 24.4 ps ahead to 10.8 ps behind their feeding registers, against the intended 20 ps ahead (runs r14 to r16).
+* 13 compare points of `rtl` rest on random cycles (run r16; 44 in run r18).
+* The `clk` register skew at SS is 48.6 ps at 850 MHz and 49.3 ps at 880 MHz, 1.4 and 0.7 ps inside the target (runs r14 to r16).
 * A clock gate's own pin leads its registers by about 200 ps at SS, so the clock tree check judges the registers and reports each gate's lead.
-* The skew inside each gated branch, 60 to 94 ps, cost the worst `clk` path about 68 ps (run r08, release 1.0).
 * The main route leaves one M6 spacing marker beside a column of `VSS` via-stack pads, which the post-route route clears (runs r14 to r16).
-* The router needs about 38 GB even for a few changed nets (40.1 GB in run r16's ECO round, 102,929 cells), so no other large job can run beside a route.
