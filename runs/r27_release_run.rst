@@ -36,7 +36,7 @@ The stage times are longer than run r26's because bench, cycle model and synthes
      - setup -18.7 ps at SS on ``s3_delta[39]``, -15.7 ps on ``u_selector.group_sum[30]``, TNS -54.1 ps; hold +12.4 ps at SS and +5.3 ps at FF; ``clk`` skew 175.6 ps at SS, no tree pin over 60 ps; 2,189 hold buffers; 1,416,191 um of wire, no overflow
    * - detailed route
      - started at 01:37 UTC, not ended when recorded
-     - 47,938 violations after the first pass (42 min 53 s), 7,189 after the first optimization iteration (49 min 48 s), router at up to 47.7 GB with 5 to 7 GB of the swap file in use, at 10 threads
+     - 47,938 violations after the first pass (42 min 53 s), 7,189 after the first optimization iteration (49 min 48 s), 5,246 after the second (35 min 41 s), router at up to 47.7 GB with 5 to 7 GB of the swap file in use, at 10 threads
 
 The predictor read
 ------------------

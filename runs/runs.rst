@@ -292,7 +292,7 @@ A record of each run that decided something is beside this table.
      - 23,102 (synthesis)
    * - r27
      - ``6dbe617``, the stages of ``make signoff`` from a clean clone of ``a637fe3``
-     - detailed route, not ended when recorded (7,189 violations after the first optimization iteration) (record ``r27_release_run.rst``)
+     - detailed route, not ended when recorded (5,246 violations after the second optimization iteration) (record ``r27_release_run.rst``)
      - +14.5 (placement); -24.7 (clock tree, SS); -18.7 (global route, SS)
      - -0.026 (clock tree); -0.054 (global route)
      - -7.1 (placement); +19.8 SS, +7.4 FF (clock tree); +12.4 SS, +5.3 FF (global route)

@@ -30,7 +30,7 @@ It differs from release 1.1 in these points:
 * The `shift` constraints hold `scan_en`'s 1 on the scan flops' SE pins, so every scan path, the scan ports of every chain among them, is timed (own check `make shift-clocks`).
 
 Release 1.2's release run is run r27 ([record](runs/r27_release_run.rst)), the stages of `make signoff` from a clean clone of `a637fe3`, whose flow inputs main keeps, so that a checkout of main with the run's build resumes it at its first unfinished stage.
-It built the placed database (149,950 cells, setup +14.5 ps at SS), the clock tree and the global route, and its detailed route had not ended when this was written: 47,938 violations after the first pass and 7,189 after the first optimization iteration, in 1 h 32 min at up to 47.7 GB with swap in use, like run r25's 47,180 and 7,251.
+It built the placed database (149,950 cells, setup +14.5 ps at SS), the clock tree and the global route, and its detailed route had not ended when this was written: 47,938 violations after the first pass, 7,189 after the first optimization iteration and 5,246 after the second, in 2 h 8 min at up to 47.7 GB with swap in use (run r25: 47,180, 7,251, then 9).
 After the global route setup is -18.7 ps at SS on stream 0's predictor read from its SRAM and -15.7 ps on the selector's group sums (TNS -54.1 ps), hold +12.4 ps at SS and +5.3 ps at FF, and the `clk` skew 175.6 ps at SS before the post-route trim, with no overflow.
 The post-route repair, the final database, the 880 MHz round, both sign-offs, the `shift` figures on the SE-pin constraints, the power and the hand-off views have not run, so nothing in the table below is known of `6dbe617`.
 
